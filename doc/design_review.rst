@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+worked through a concrete case, and the plan was changed before the RTL was
+written. The last column names the bench run (``+test=NAME`` in
+``design.json``) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A flat static area scores 0 at every position with two planes. Keeping
+       the earliest position gives (-16, -6) for the zero candidate, the left
+       chain drifts to (-128, -16), and the backward pass flags static
+       background as occluded.
+     - serious
+     - On equal cost the position nearer its candidate's centre wins, then
+       the lower class, ``dy`` and ``dx``.
+     - ``flat``: forward and backward pass of a flat scene, (0, 0) and no
+       occlusion everywhere, against the model.
+   * - 2
+     - A candidate's first eight rows need all eight banks for two cycles and
+       collide with the previous candidate's row reads, so blocks take 104
+       cycles and the left-neighbour loop has one cycle of margin.
+     - serious
+     - A staging window reads the next candidate's first rows from free
+       banks. The loop is budgeted at 13 to 14 cycles. Fill writes use only
+       free bank cycles.
+     - RTL assertion on the 16-cycle loop on every block, ``STATUS.LOOP_MAX``
+       checked in ``workload``, and ``FIGURE cycles_per_block`` (at most 128).
+   * - 3
+     - A pan of +24 pixels gives a forward field of (+24, 0). Used unchanged in
+       the backward pass, the temporal candidates search +8 to +39 and never
+       reach -24.
+     - serious
+     - The forward vector is negated when it serves as a backward temporal
+       candidate.
+     - ``pan``: forward then backward pass of a panned texture, against the
+       model.
+   * - 4
+     - With ``vec_in`` slow at pass start, block (0, 0) of a backward pass
+       looks up field row 2 before it is written and gets a stale occlusion
+       bit.
+     - moderate
+     - Three field rows are preloaded, and each row advance waits for the
+       field rows that it needs.
+     - ``stalls``: ``vec_in`` held at pass start and around row changes.
+   * - 5
+     - A core reset in a forward pass drops words until the next ``sof``, which
+       opens the backward pass, while the core restarts in forward. Every
+       later pass runs in the wrong direction.
+     - serious
+     - The direction is the ``bwd`` sideband bit of the ``sof`` word on both
+       plane-read streams. A disagreement sets a sticky error.
+     - ``core_reset``: reset in mid forward pass, then the direction and
+       records of the next passes. ``registers``: disagreeing ``bwd`` bits.
+   * - 6
+     - After an even number of register writes the request toggle is back at
+       0, so a core reset alone leaves the core on reset values while AHB
+       reads the written ones.
+     - serious
+     - After a reset of either domain the whole set is sent again, and the
+       core starts no pass until a set has arrived since its reset.
+     - ``core_reset`` and ``fabric_reset``, after odd and even write counts.
+   * - 7
+     - An AHB access in the first cycle after a fabric reset is lost: the
+       logic is still held in reset in the address phase and the data phase
+       answers OKAY.
+     - serious
+     - A transfer addressed while the fabric logic is in reset gets a
+       two-cycle ERROR response. ``hreadyout`` is high in reset otherwise.
+     - ``fabric_reset``, ``core_reset`` and ``video_reset``: an access in the
+       first cycle after each reset ends.
+   * - 8
+     - A left candidate of ``vx`` = +120 refined by ``dx`` = +15 gives +135,
+       which wraps to -121 in eight bits and misleads the next block and the
+       occlusion lookup.
+     - serious
+     - Every candidate centre, after its random offset, is clamped to
+       -128 + ``LANES``/2 up to 128 - ``LANES``/2.
+     - ``fastpan``: motion near both ends of the range, against the model.
+   * - 9
+     - A sticky status bit behind a clock gate whose enable is idle in reset
+       stays 1 after a fabric reset, and ``irq`` with it.
+     - serious
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - Four-state check after reset (``make xcheck``), ``fabric_reset`` with
+       sticky bits set, and the gate-level runs from random starts in
+       sign-off.
+   * - 10
+     - The ``cells`` limit of 96,000 lets the size check pass up to 144,000
+       synthesized cells.
+     - moderate
+     - No change to the limit, which is a ceiling at twice the estimate. Our
+       own count reports placed instances against 48,000, and ``LANES`` is
+       set to come nearest.
+     - Placed instance count at every placement (``make check-count``),
+       recorded in ``runs/``.
+   * - 11
+     - At ``LANES`` = 24 the 3:2 core is about 287 um wide, and 13 macros with
+       10 um channels need 287 um. Channels under 14 um get no taps.
+     - serious
+     - Eleven macros in the north row with 14 um channels or hard blockages.
+       The field and row-above banks stand at the east edge.
+     - First floorplan and placement, the tap rule of ``signoff run --early``,
+       and ``make check-floorplan`` in CI.
+   * - 12
+     - A 50 ps hold on every SRAM input at the fast corner, with no delay cell
+       on the list and about 1,700 SRAM inputs, would need several thousand
+       buffers.
+     - moderate
+     - SRAM clock pins about 40 ps ahead of their drivers, shared write buses,
+       and hold buffers on their own line of the size table.
+     - First routed run: hold slack at the fast corner into the SRAMs and the
+       hold buffer count.

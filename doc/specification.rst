@@ -1,0 +1,269 @@
+Midleton-ME specification
+=========================
+
+Midleton-ME estimates motion for the frame-rate converter of a laptop display
+driver. Luma enters on the video clock, is reduced to the top two Gray-coded
+bit planes and is written to frame memory. Each input frame then gets a
+forward and a backward pass over 8x8 blocks on the core clock. For every block
+we test eight candidate vectors, refine each over ``LANES`` x 12 positions with
+an XOR-and-count lane array, and keep the cheapest position. The backward pass
+also flags occlusions against the forward field. The block is one flat level,
+``midleton_me``, in ASAP7 at 1.067 GHz.
+
+The ports, the record and register formats and the behaviour at resets are in
+``interface.rst``. This note defines what a pass computes, how the engine is
+built to compute it in time, and how the block is laid out.
+
+Function
+--------
+
+A frame has ``W`` x ``H`` blocks (``FRAME_SIZE``; 320 x 200 at 2560 x 1600).
+Block ``(bx, by)`` covers pixels ``8bx`` to ``8bx + 7`` of lines ``8by`` to
+``8by + 7``. ``C`` is the current frame and ``R`` the reference frame, both as
+the two planes of ``interface.rst``. ``F(bx, by)`` is the field vector that
+``vec_in`` gives for a block, and ``V(bx, by)`` the winner that this pass has
+found for it. Vectors are pairs ``(vx, vy)``.
+
+Matching cost
+~~~~~~~~~~~~~
+
+For a block and a vector, the reference block starts at pixel
+``(8bx + vx, 8by + vy)``. The cost is
+
+    ``cost = 2 * ones(C9 ^ R9) + ones(C8 ^ R8) + penalty[k]``
+
+over the 64 pixels, where ``C9`` and ``R9`` are the plane-9 bits of the two
+blocks, ``C8`` and ``R8`` the plane-8 bits, and ``penalty[k]`` the 6-bit
+penalty of the candidate class. This is the truncated Gray-coded metric of
+*Truncated Gray-Coded Bit-Plane Matching Based Motion Estimation and its
+Hardware Architecture*, Section II, with the two top planes weighted 2:1. The
+cost is at most 192 + 63 = 255 and fits eight bits.
+
+A position is valid when its reference block lies inside the frame:
+``0 <= 8bx + vx <= 8W - 8`` and ``0 <= 8by + vy <= 8H - 8``.
+
+Candidates
+~~~~~~~~~~
+
+Each block has eight candidates, tested in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class ``k``
+     - Name
+     - Centre before clamping
+   * - 0
+     - zero
+     - ``(0, 0)``
+   * - 1
+     - left
+     - ``V(bx - 1, by)``
+   * - 2
+     - random left
+     - ``V(bx - 1, by) + offset(s[2i])``
+   * - 3
+     - above
+     - ``V(bx, by - 1)``
+   * - 4
+     - above right
+     - ``V(bx + 1, by - 1)``
+   * - 5
+     - temporal
+     - ``T(bx, by)``
+   * - 6
+     - temporal below
+     - ``T(bx, by + 1)``
+   * - 7
+     - random above right
+     - ``V(bx + 1, by - 1) + offset(s[2i + 1])``
+
+A neighbour outside the frame counts as ``(0, 0)``, for ``V`` and ``T`` alike.
+``T`` is ``F`` in a forward pass and ``-F`` in a backward pass, because the
+backward pass uses this frame's forward field, which points the other way.
+
+``i`` is the block's raster index in the pass (``by * W + bx``). The random
+offsets come from a 16-bit Galois LFSR that is loaded with ``SEED`` at the
+start of the pass, with ``s[0] = SEED`` and
+``s[j + 1] = (s[j] >> 1) ^ (s[j][0] ? 0xB400 : 0)``. The offset of a state
+``s`` is ``(sext(s[5:0]), sext(s[8:6]))``, so -32 to 31 pixels across and -4
+to 3 down. A seed of 0 gives zero offsets throughout.
+
+Every centre is then clamped, in wide arithmetic, to
+``-128 + LANES/2 <= cx <= 128 - LANES/2`` and ``-10 <= cy <= 11``. The search
+around a centre covers ``dx`` from ``-LANES/2`` to ``LANES/2 - 1`` and ``dy``
+from -6 to 5, so every refined vector ``(cx + dx, cy + dy)`` lies between
+-128 and 127 across and between -16 and 16 down. That keeps it in the record's
+range and in the reference lines that the store holds.
+
+Winner
+~~~~~~
+
+Of all valid positions of all eight candidates, the winner has the least
+``cost``. Among equal costs, the position nearer its own candidate's centre
+(smaller ``|dx| + |dy|``) wins, then the lower class ``k``, then the lower
+``dy``, then the lower ``dx``. With two planes, equal costs are common in flat
+areas, and this order keeps the winner on its candidate instead of drifting to
+a corner of the window. The zero candidate's centre position is always valid,
+so every block has a winner.
+
+Occlusion
+~~~~~~~~~
+
+In a backward pass, the winner ``(vx, vy)`` of block ``(bx, by)`` is checked
+against the forward vector of the block that it points to,
+``(tx, ty) = (floor((8bx + vx + 4) / 8), floor((8by + vy + 4) / 8))``, with
+``tx`` clamped to 0 to ``W - 1`` and ``ty`` to 0 to ``H - 1``. With
+``(fx, fy) = F(tx, ty)``, the record's ``occluded`` bit is set when
+``|vx + fx| + |vy + fy| > THRESHOLD``. In a forward pass the bit is 0.
+
+Output
+~~~~~~
+
+Every winner leaves on ``vec_out`` as a record with ``vx``, ``vy``, ``cost``
+(penalty included), ``occluded``, ``backward``, ``class``, ``bx`` and ``by``,
+and serves as ``V`` for the later blocks of the pass.
+
+The Python model in ``model/`` computes exactly this and is the reference for
+the testbench.
+
+Engine
+------
+
+The engine runs on ``core_clk``. One block must take at most 128 cycles, so a
+2560 x 1600 frame (64,000 blocks) takes 8.2 M cycles (7.7 ms) a pass and both
+passes 15.4 ms of the 16.7 ms frame.
+
+Stores
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Contents and map
+   * - Reference lines
+     - 8 x 256x128
+     - 48 line slots, line ``y`` in slot ``y mod 48``. Word column ``c`` of
+       slot ``s`` is in bank ``(s + c) mod 8`` at address ``5s + c/8``.
+   * - Current block row
+     - 3 x 256x128
+     - two block rows of 8 lines, row parity ``p``: linear address
+       ``320p + 40r + c`` over the three banks (bank = address / 256).
+   * - Field
+     - 1 x 256x128
+     - six field rows, row ``y`` in slot ``y mod 6``, eight 16-bit vectors
+       (record bits 15:0) to a word at address ``40 * slot + bx / 8``.
+   * - Row above
+     - 1 x 256x64
+     - winners of rows ``by - 1`` and ``by``, row ``y`` in slot ``y mod 2``,
+       four vectors to a word at address ``80 * slot + bx / 4``.
+
+The search around any centre reaches lines ``8by - 16`` to ``8by + 23``, which
+are 40 lines. The other eight slots fill with the lines for the next block row,
+so reference line ``y`` may be written once ``y < 8by + 32``. Two adjacent
+words of one line are always in different banks, and eight consecutive lines at
+one column are in eight different banks, so eight lines at two columns are read
+in two cycles of 1,024 bits.
+
+The SRAMs have no write mask, so the field and row-above stores collect a
+whole word of vectors in a register before they write it. A row's last word is
+written when the row ends.
+
+Loading
+~~~~~~~
+
+A pass starts once 24 reference lines, the first block row of the current frame
+and three field rows are loaded (fewer when the frame is smaller). A block row
+``by + 1`` starts once the current store holds it, the reference store holds
+lines up to ``8by + 31`` and the field store rows up to ``by + 3``, each limited
+to the frame. Every input port has a two-word skid buffer with a registered
+``ready``, so the port timing is register to register.
+
+Schedule
+~~~~~~~~
+
+The lane array takes one search row of one candidate a cycle, so a candidate
+takes 12 cycles and a block 96. The zero candidate goes first, because it
+needs nothing from the previous block. The left candidate goes second and must
+enter the array no later than 16 cycles after the previous block's last
+position. The budget for that loop is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - lane pipeline
+     - 3
+   * - penalty and minimum tree
+     - 2
+   * - running minimum
+     - 1
+   * - form the candidate and its bank addresses
+     - 1
+   * - read its first eight rows into the staging window
+     - 4
+   * - register the data, shift to the window
+     - 2
+   * - total
+     - 13 (to 14 with a bank conflict)
+
+A block therefore takes 96 cycles plus at most a few idle ones, against 128.
+``STATUS.LOOP_MAX`` records the longest loop measured, and an assertion in the
+RTL holds it to 16 on every block that follows its left neighbour without a
+stall.
+
+Window aligner
+~~~~~~~~~~~~~~
+
+For each candidate the aligner reads 19 lines at two word columns, shifts each
+line to the window's first pixel (``8bx + cx - LANES/2``) and keeps an
+eight-row window of ``LANES + 7`` pixels in both planes. After the first eight
+rows it loads one new line a cycle, so the window steps down one row a cycle
+for 12 cycles. A staging window holds the next candidate's first eight rows,
+read from the banks that the current candidate's row-by-row reads leave free,
+so candidates follow each other without a gap. Fill writes from ``ref_rd`` use
+only bank cycles that no read needs.
+
+Lane array and minimum
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``l`` compares the current block with the window at pixel offset ``l``,
+that is ``dx = l - LANES/2``: 128 XORs, then ``2 * ones(plane 9) + ones(plane
+8)``, in three pipeline stages without adder cells. The penalty is added and
+the lanes are reduced in a two-stage tree that keeps, for each row, the lane
+with the least cost, then the least ``|dx|``, then the lowest lane. The running
+minimum compares that lane with the block's best so far on ``cost`` and
+``|dx| + |dy|`` and replaces it only when the new pair is smaller, in exactly
+one cycle. Candidates and rows arrive in the order of the tie rule, so this
+gives the winner defined above. Invalid positions are masked before the tree.
+
+Sizing
+~~~~~~
+
+``LANES`` sets the size of the array. It is planned at 32 and accepted from 24
+to 40, and it is chosen at the first synthesis to bring the placed instance
+count nearest 48,000 (see ``runs/``).
+
+Clocks, resets and crossings
+----------------------------
+
+Every register uses a synchronous reset from its domain's two-flop reset
+synchronizer, because the ASAP7 scan flip-flops have no asynchronous reset.
+The crossings are the luma FIFO (Gray pointers through two-flop synchronizers,
+data words qualified by them), the settings handshake from the fabric to the
+core and the status handshake back, the event pulses (toggle synchronizers)
+and the reset notices. Each crossing is bounded to one core period by a
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+Every register bank with an enable is clock-gated through the wrapper
+``mme_clock_gate`` (an ASAP7 ``ICG`` cell, test enable on ``scan_en``), and
+every gate's enable includes its domain's synchronized reset so that reset
+reaches the gated registers.
+
+Scan uses muxed-D flip-flops (``SDFH``, output ``QN``), 16 chains (14 core,
+one video, one fabric). No chain crosses a domain or ends on a synchronizer's
+first stage. The flip-flops are swapped after the floorplan and stitched by
+location after the first global placement.
