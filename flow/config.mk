@@ -1,0 +1,63 @@
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+
+# DESIGN
+export PLATFORM    = asap7
+export DESIGN_NAME = midleton_me
+
+export SYNTH_NETLIST_FILES ?= $(FLOW_ROOT)/build/synth/midleton_me.v
+export SDC_FILE            ?= $(FLOW_ROOT)/constraints/midleton_me_func.sdc
+
+# LIBRARIES
+# LVT first gives the flops, taps, ties and clock buffers; SLVT stays a repair option
+# because its share of instances is capped at 32 %.
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER        = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The SRAM views are typical only, so both corners read the same file.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export NUM_CORES = 8
+
+# FLOORPLAN
+export CORE_UTILIZATION  = 46
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN       = 2
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+
+# MACROS
+# Rows run up to the banks' sides, so that a 14 um channel keeps rows of 14 um.
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 0
+export MACRO_ROWS_HALO_Y   = 1
+
+# TAPS AND GRID
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL     = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pin_place.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# LATER STAGES
+# Margins are in ps, the kit's time unit.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_REPORT_METRICS    = 1

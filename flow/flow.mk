@@ -1,0 +1,136 @@
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT    := $(abspath $(FLOW_SCRIPTS)/..)
+FLOW_HOME    ?= /opt/orfs/flow
+
+# INPUTS
+# The names of the including Makefile come first, so that its rules rebuild them.
+FLOW_NETLIST       ?= $(or $(SYNTH_NETLIST),build/synth/midleton_me.v)
+FLOW_SDC           ?= $(or $(FUNC_SDC),constraints/midleton_me_func.sdc)
+FLOW_SHIFT_SDC     ?= $(or $(SHIFT_SDC),constraints/midleton_me_shift.sdc)
+FLOW_DONT_USE_FILE ?= $(or $(CELLS_DIR),build/cells)/dont_use_flow.txt
+FLOW_CONFIG        ?= $(FLOW_SCRIPTS)/config.mk
+
+# OUTPUT FOLDERS
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/midleton_me/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/midleton_me/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/midleton_me/base
+
+# The viewer and the floorplan check read DEF, so they need no place-and-route database.
+LAYOUT_VIEWER ?= openroad
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+FLOW_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(ASAP7_LEF_DIR)/fakeram_256x128.lef $(ASAP7_LEF_DIR)/fakeram_256x64.lef
+
+# STOCK FLOW
+# Stages are started through their do- targets, so that the dependencies
+# below decide what reruns when a hook script changes.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  DONT_USE_CELLS='$(strip $(file < $(FLOW_DONT_USE_FILE)))' $(FLOW_ORFS_ARGS)
+
+FLOOR_HOOKS = $(FLOW_SCRIPTS)/floorplan_pre.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
+
+.PHONY: floorplan place check-floorplan check-floorplan-demo layout-picture clean-flow
+
+# NETLIST AND CONSTRAINTS
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+# The functional constraints leave scan_en free when the flow reads them, so
+# that shift paths get hold repair too.
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	printf 'set ::scan_en_free 1\nsource %s\n' $(abspath $<) > $@
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) $(FLOW_DONT_USE_FILE)
+	$(ORFS) do-1_synth
+
+# FLOORPLAN
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOOR_HOOKS)
+	$(ORFS) do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_SCRIPTS)/macro_place.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_SCRIPTS)/tapcell.tcl
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SCRIPTS)/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS) do-2_floorplan do-2_floorplan.sdc
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+# PLACEMENT
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_SCRIPTS)/pin_place.tcl
+	$(ORFS) do-3_2_place_iop
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
+	$(ORFS) do-3_place do-3_place.sdc
+
+# Placement fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal cell or macro, or a supply pin off the grid.
+$(FLOW_REPORTS)/3_place_checks.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/place_checks.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_checks.tcl RUN_LOG_NAME_STEM=3_place_checks \
+	  PLACE_CHECKS_SDC='$(abspath $(FLOW_SDC) $(FLOW_SHIFT_SDC))' PLACE_CHECKS_REPORT=$@.tmp
+	mv $@.tmp $@
+
+place: $(FLOW_REPORTS)/3_place_checks.txt $(FLOW_RESULTS)/3_place.def
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_FLOORPLAN = LEF_FILES='$(FLOW_LEFS)' FLOW_CONFIG=$(FLOW_CONFIG) \
+  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
+	CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
+	  $(CHECK_FLOORPLAN)
+
+# The check must fail on a copy of the placed design with one cell moved
+# into the fuse keep-out.
+FLOW_DEMO := $(FLOW_ROOT)/build/f2/demo
+
+$(FLOW_DEMO)/floorplan_cell_in_keepout.def: $(FLOW_RESULTS)/3_place.def $(FLOW_ROOT)/tests/cases/floorplan_cell_in_keepout.tcl
+	mkdir -p $(FLOW_DEMO)
+	LEF_FILES='$(FLOW_LEFS)' DEF_IN=$< DEF_OUT=$@ \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(FLOW_ROOT)/tests/cases/floorplan_cell_in_keepout.tcl
+
+check-floorplan-demo: $(FLOW_DEMO)/floorplan_cell_in_keepout.def $(FLOW_RESULTS)/2_floorplan.def
+	CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED_DEF=$< \
+	  $(CHECK_FLOORPLAN) > $(FLOW_DEMO)/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(FLOW_DEMO)/check_floorplan.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL keep-out' $(FLOW_DEMO)/check_floorplan.log; then \
+	    echo "check-floorplan-demo: the check did not fail on the keep-out as it must"; exit 1; fi; \
+	  echo "check-floorplan-demo: the check failed on the moved cell, as expected"
+
+# PICTURE
+layout-picture: $(FLOW_REPORTS)/midleton_me_place.png
+
+$(FLOW_REPORTS)/midleton_me_place.png: $(FLOW_RESULTS)/3_place.def $(FLOW_SCRIPTS)/layout_picture.tcl
+	mkdir -p $(FLOW_REPORTS)
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(FLOW_LEFS)' DEF_FILE=$< PICTURE=$@ \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(FLOW_SCRIPTS)/layout_picture.tcl
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
