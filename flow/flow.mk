@@ -109,7 +109,7 @@ check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 
 # The check must fail on a copy of the placed design with one cell moved
 # into the fuse keep-out.
-FLOW_DEMO := $(FLOW_ROOT)/build/f2/demo
+FLOW_DEMO := $(FLOW_ROOT)/build/demo/floorplan
 
 $(FLOW_DEMO)/floorplan_cell_in_keepout.def: $(FLOW_RESULTS)/3_place.def $(FLOW_ROOT)/tests/cases/floorplan_cell_in_keepout.tcl
 	mkdir -p $(FLOW_DEMO)

@@ -1,0 +1,91 @@
+TOP    := midleton_me
+PYTHON := python3
+DESIGN := design.json
+
+FLOW_HOME ?= /opt/orfs/flow
+
+CELLS_DIR := build/cells
+SYNTH_DIR := build/synth
+EQUIV_DIR := build/equiv
+DEMO_DIR  := build/demo/cells
+
+FUNC_SDC := constraints/midleton_me_func.sdc
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+NETLIST       ?= $(SYNTH_NETLIST)
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo clean
+
+# CELL LIST
+cells: $(CELLS_DIR)/approved.txt
+
+$(CELLS_DIR)/approved.txt $(CELLS_DIR)/removed.txt $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/dont_use_flow.txt &: scripts/cell_list.py
+	$(PYTHON) scripts/cell_list.py --out $(CELLS_DIR)
+
+# SYNTHESIS
+$(SYNTH_DIR)/rtl.f: $(DESIGN)
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print("\n".join(["+incdir+" + folder for folder in design.get("inc") or []] + design["files"]))' $< > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/rtl.f $(wildcard rtl/*.sv) $(FUNC_SDC) $(CELLS_DIR)/dont_use.txt tools/synth.tcl tools/tools.mk
+	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_CMD) top=$(TOP) files=$(SYNTH_DIR)/rtl.f sdc=$(FUNC_SDC) out=$(SYNTH_DIR) \
+	  dont_use=$(CELLS_DIR)/dont_use.txt > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_LOG_ERRORS)' $(SYNTH_DIR)/synth.log; then echo "synth: a message above fails the run"; exit 1; fi
+
+$(SYNTH_DIR)/$(TOP).stats.txt: $(SYNTH_NETLIST) $(CELLS_DIR)/approved.txt scripts/check_cells.py scripts/check_vt.py
+	grep -v '^#' $(SYNTH_DIR)/results.txt > $@
+	grep -E '$(SYNTH_LOG_SUMMARY)' $(SYNTH_DIR)/synth.log >> $@
+	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST) >> $@
+	$(PYTHON) scripts/check_cells.py $(SYNTH_NETLIST) --approved $(CELLS_DIR)/approved.txt >> $@
+	@cat $@
+
+synth: $(SYNTH_DIR)/$(TOP).stats.txt
+
+# EQUIVALENCE
+# NETLIST may name any later netlist of the same RTL, such as the layout's after scan stitching.
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
+	@echo "reference of $(TOP), log in $(EQUIV_DIR)/ref.log"
+	@$(EQUIV_REF_CMD) -o $(EQUIV_DIR)/ref/$(TOP).ref.v --findings $(EQUIV_DIR)/ref/findings.txt \
+	  -f $(SYNTH_DIR)/rtl.f > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cut -d' ' -f1 $(EQUIV_DIR)/ref/findings.txt | sort | uniq -c
+	$(EQUIV_NETLIST_CMD) $(NETLIST) $(EQUIV_DIR)/net/$(TOP).v
+	cp -r $(SYNTH_DIR)/$(SYNTH_STAGES) $(EQUIV_DIR)/stages
+	@$(EQUIV_JOB_CMD) > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence of $(NETLIST) with the RTL, log in $(EQUIV_DIR)/run.log"
+	@cd $$(realpath $(EQUIV_DIR)) && { $(EQUIV_CMD) > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status; }
+
+# CHECKS ON A NETLIST OR DEF
+check-cells: $(CELLS_DIR)/approved.txt
+	$(PYTHON) scripts/check_cells.py $(NETLIST) --approved $(CELLS_DIR)/approved.txt
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(NETLIST)
+
+# Each check must fail on its own bad input
+check-cells-demo: $(CELLS_DIR)/approved.txt
+	@mkdir -p $(DEMO_DIR)
+	$(PYTHON) scripts/check_cells.py tests/cases/cells_offlist.v --approved $(CELLS_DIR)/approved.txt \
+	  > $(DEMO_DIR)/cells_offlist.log; status=$$?; cat $(DEMO_DIR)/cells_offlist.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^off-list instances: 2 ' $(DEMO_DIR)/cells_offlist.log; then \
+	    echo "check-cells-demo: the check did not fail on FAx1 and AO33x2 as it must"; exit 1; fi; \
+	  echo "check-cells-demo: the check failed on FAx1 and AO33x2, as expected"
+
+check-vt-demo:
+	@mkdir -p $(DEMO_DIR)
+	$(PYTHON) scripts/check_vt.py tests/cases/vt_slvt_heavy.v > $(DEMO_DIR)/vt_slvt_heavy.log; \
+	  status=$$?; cat $(DEMO_DIR)/vt_slvt_heavy.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^SLVT share: 60.00% ' $(DEMO_DIR)/vt_slvt_heavy.log; then \
+	    echo "check-vt-demo: the check did not fail on 60% SLVT as it must"; exit 1; fi; \
+	  echo "check-vt-demo: the check failed on 60% SLVT, as expected"
+
+clean:
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(DEMO_DIR)

@@ -1,0 +1,203 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# Times in ps and loads in fF, the units of the kit's Liberty
+set core_period 937
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name vid_clk -period 3749 [get_ports vid_clk]
+create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+
+set_clock_uncertainty -setup 28.2 [get_clocks core_clk]
+set_clock_uncertainty -setup 112.5 [get_clocks vid_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# The flow sets scan_en_free to 1 before it reads this file, so that shift paths get hold
+# repair there; sign-off reads the file as it stands, with functional mode held.
+set scan_en_free [expr {[info exists ::scan_en_free] && $::scan_en_free}]
+if {!$scan_en_free} {
+  # Functional mode: every scan flop takes D and every clock gate follows its enable
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The fakeram macros have a typical view only, so they get twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# CORE_CLK INTERFACES
+set outside [at_mean_arrival core_clk]
+
+# plane reads
+set plane_read_in [get_ports {cur_rd_valid cur_rd_sof cur_rd_bwd cur_rd_data[*] ref_rd_valid ref_rd_sof ref_rd_bwd ref_rd_data[*]}]
+set_input_delay {*}$outside -max 375 $plane_read_in
+set_input_delay {*}$outside -min 0 $plane_read_in
+set_output_delay {*}$outside -max 330 [get_ports {cur_rd_ready ref_rd_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {cur_rd_ready ref_rd_ready}]
+
+# plane write
+set_output_delay {*}$outside -max 470 [get_ports {plane_wr_valid plane_wr_sof plane_wr_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {plane_wr_valid plane_wr_sof plane_wr_data[*]}]
+set_input_delay {*}$outside -max 470 [get_ports plane_wr_ready]
+set_input_delay {*}$outside -min 0 [get_ports plane_wr_ready]
+
+# forward field in
+set_input_delay {*}$outside -max 420 [get_ports {vec_in_valid vec_in_sof vec_in_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {vec_in_valid vec_in_sof vec_in_data[*]}]
+set_output_delay {*}$outside -max 420 [get_ports vec_in_ready]
+set_output_delay {*}$outside -min 0 [get_ports vec_in_ready]
+
+# vectors out
+set_output_delay {*}$outside -max 470 [get_ports {vec_out_valid vec_out_sof vec_out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {vec_out_valid vec_out_sof vec_out_data[*]}]
+set_input_delay {*}$outside -max 470 [get_ports vec_out_ready]
+set_input_delay {*}$outside -min 0 [get_ports vec_out_ready]
+
+# scan chains 0 to 13
+# Scan ports have no functional budget, so they get the whole period here; shift mode holds them to 4 ns
+for {set chain 0} {$chain < 14} {incr chain} {
+  set_input_delay {*}$outside 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# VID_CLK INTERFACES
+set outside [at_mean_arrival vid_clk]
+
+# luma
+set_input_delay {*}$outside -max 1500 [get_ports {luma_valid luma_sof luma_eol luma_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {luma_valid luma_sof luma_eol luma_data[*]}]
+
+# scan chain 14
+set_input_delay {*}$outside 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$outside 0 [get_ports {scan_out[14]}]
+
+# FABRIC_CLK INTERFACES
+set outside [at_mean_arrival fabric_clk]
+
+# AHB-Lite slave
+set ahb_in [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*]}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_irq ahb_hrdata[*]}]
+set_input_delay {*}$outside -max 1250 $ahb_in
+set_input_delay {*}$outside -min 0 $ahb_in
+set_output_delay {*}$outside -max 1100 $ahb_out
+set_output_delay {*}$outside -min 0 $ahb_out
+
+# scan chain 15
+set_input_delay {*}$outside 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside 0 [get_ports {scan_out[15]}]
+
+# SCAN ENABLE
+if {$scan_en_free} {
+  foreach clock {core_clk vid_clk fabric_clk} {
+    set_input_delay {*}[at_mean_arrival $clock] 0 -add_delay [get_ports scan_en]
+  }
+  # scan_en changes only between test patterns, so the core domain times it against core_clk alone
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks {vid_clk fabric_clk}]
+  # The video domain times scan_en against vid_clk alone
+  set_false_path -from [get_clocks vid_clk] -through [get_ports scan_en] -to [get_clocks {core_clk fabric_clk}]
+  # The fabric domain times scan_en against fabric_clk alone
+  set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks {core_clk vid_clk}]
+}
+
+# RESET INPUTS
+# A zero delay gives the raw resets an arrival, so that their bound below is timed
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival vid_clk] 0 [get_ports vid_rst_n]
+set_input_delay {*}[at_mean_arrival fabric_clk] 0 [get_ports fabric_rst_n]
+
+set reset_ports [get_ports {core_rst_n vid_rst_n fabric_rst_n}]
+set reset_first [get_cells {u_core_reset.stage1* u_video_reset.stage1* u_fabric_reset.stage1*}]
+# The raw resets are asynchronous and reach only the first stage of their synchronizers
+set_max_delay -ignore_clock_latency $core_period -from $reset_ports -to $reset_first
+# Asynchronous inputs have no hold relation to any clock
+set_false_path -hold -from $reset_ports -to $reset_first
+
+# CROSSINGS
+# Each crossing is bounded to one core period, clock latency aside, and has no hold check.
+# The bound keeps the bits of a Gray pointer, and a word and the pointer that qualifies
+# it, within one core period of each other.
+
+# luma FIFO write pointer, vid_clk to core_clk
+set from_cells [get_cells u_luma_fifo.wr_gray\[*]
+set to_cells [get_cells u_luma_fifo.u_wr_pointer_sync.stage1*]
+# Gray-coded pointer into a two-flop synchronizer
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from $from_cells -to $to_cells
+
+# luma FIFO read pointer, core_clk to vid_clk
+set from_cells [get_cells u_luma_fifo.rd_gray\[*]
+set to_cells [get_cells u_luma_fifo.u_rd_pointer_sync.stage1*]
+# Gray-coded pointer into a two-flop synchronizer
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from $from_cells -to $to_cells
+
+# luma FIFO words, vid_clk to core_clk
+set from_cells [get_cells u_luma_fifo.g_entry*.word*]
+set to_cells [get_cells {u_plane_wr.plane_wr_data* u_plane_wr.plane_wr_sof*}]
+# A word is read only once the synchronized write pointer shows it, two core edges after its write
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# Qualified words have no hold relation either
+set_false_path -hold -from $from_cells -to $to_cells
+
+# settings request and words, fabric_clk to core_clk
+set from_cells [get_cells {u_settings.set_request* u_settings.set_held*}]
+set to_cells [get_cells {u_settings.u_set_request_sync.stage1* u_settings.set_core*}]
+# Four-phase request into a synchronizer, and the words that it qualifies, held until the acknowledge returns
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# The handshake and its words have no hold relation
+set_false_path -hold -from $from_cells -to $to_cells
+
+# settings acknowledge, core_clk to fabric_clk
+set from_cells [get_cells u_settings.set_ack*]
+set to_cells [get_cells u_settings.u_set_ack_sync.stage1*]
+# Four-phase acknowledge into a synchronizer
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from $from_cells -to $to_cells
+
+# status request and words, core_clk to fabric_clk
+set from_cells [get_cells {u_settings.status_request* u_settings.status_held*}]
+set to_cells [get_cells {u_settings.u_status_request_sync.stage1* u_settings.status_fabric*}]
+# Four-phase request into a synchronizer, and the words that it qualifies, held until the acknowledge returns
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# The handshake and its words have no hold relation
+set_false_path -hold -from $from_cells -to $to_cells
+
+# status acknowledge, fabric_clk to core_clk
+set from_cells [get_cells u_settings.status_ack*]
+set to_cells [get_cells u_settings.u_status_ack_sync.stage1*]
+# Four-phase acknowledge into a synchronizer
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from $from_cells -to $to_cells
+
+# event toggles, core_clk and vid_clk to fabric_clk
+set from_cells [get_cells u_settings.u_*_event.toggle\$*]
+set to_cells [get_cells u_settings.u_*_event.u_sync.stage1*]
+# Each event toggles a level that a synchronizer samples
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from $from_cells -to $to_cells
+
+# reset notices
+set from_cells [get_cells {u_core_reset.stage2* u_video_reset.stage2*}]
+set to_cells [get_cells {u_luma_fifo.u_rd_reset_sync.stage1* u_luma_fifo.u_wr_reset_sync.stage1* u_settings.u_core_reset_sync.stage1* u_settings.u_video_reset_sync.stage1*}]
+# Each domain's synchronized reset tells the others through a synchronizer without a reset
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from $from_cells -to $to_cells
