@@ -195,10 +195,10 @@ position. The budget for that loop is:
 
    * - Step
      - Cycles
-   * - lane pipeline
-     - 3
-   * - penalty and minimum tree
+   * - lane counts
      - 2
+   * - penalty and minimum tree
+     - 3
    * - running minimum
      - 1
    * - form the candidate and its bank addresses
@@ -232,9 +232,11 @@ Lane array and minimum
 
 Lane ``l`` compares the current block with the window at pixel offset ``l``,
 that is ``dx = l - LANES/2``: 128 XORs, then ``2 * ones(plane 9) + ones(plane
-8)``, in three pipeline stages without adder cells. The penalty is added and
-the lanes are reduced in a two-stage tree that keeps, for each row, the lane
-with the least cost, then the least ``|dx|``, then the lowest lane. The running
+8)``, in two pipeline stages without adder cells. The lanes are then reduced in
+a three-stage tree that keeps, for each row, the lane with the least cost,
+then the least ``|dx|``, then the lowest lane, and adds the penalty in its last
+stage. The plan's three lane stages became two because a third would only have
+held the count again, and the first two tree levels fill that cycle instead. The running
 minimum compares that lane with the block's best so far on ``cost`` and
 ``|dx| + |dy|`` and replaces it only when the new pair is smaller, in exactly
 one cycle. Candidates and rows arrive in the order of the tie rule, so this
