@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo clean
+.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo ci clean
 
 # CELL LIST
 cells: $(CELLS_DIR)/approved.txt
@@ -86,6 +86,43 @@ check-vt-demo:
 	  if [ $$status -ne 1 ] || ! grep -q '^SLVT share: 60.00% ' $(DEMO_DIR)/vt_slvt_heavy.log; then \
 	    echo "check-vt-demo: the check did not fail on 60% SLVT as it must"; exit 1; fi; \
 	  echo "check-vt-demo: the check failed on 60% SLVT, as expected"
+
+# PLACED SIZE
+# The placed standard-cell count is reported against the planned 48,000.
+COUNT_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+check-count: $(COUNT_DEF)
+	$(PYTHON) scripts/count_instances.py $(COUNT_DEF)
+
+check-count-demo:
+	@mkdir -p $(DEMO_DIR)
+	$(PYTHON) scripts/count_instances.py tests/cases/count_unplaced.def > $(DEMO_DIR)/count_unplaced.log; \
+	  status=$$?; cat $(DEMO_DIR)/count_unplaced.log; \
+	  if [ $$status -ne 1 ] || ! grep -q 'not placed' $(DEMO_DIR)/count_unplaced.log; then \
+	    echo "check-count-demo: the count did not fail on an unplaced instance as it must"; exit 1; fi; \
+	  echo "check-count-demo: the count failed on an unplaced instance, as expected"
+
+# NETLIST OF A LAYOUT STAGE
+$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb scripts/write_netlist.tcl
+	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -no_init -exit scripts/write_netlist.tcl
+
+# CONTINUOUS INTEGRATION
+SIGNOFF     := signoff
+SIGNOFF_CFG := signoff/$(TOP).toml
+CI_DIR      := build/ci
+PLACED_DEF  := $(FLOW_RESULTS)/3_place.def
+PLACED_V    := $(FLOW_RESULTS)/3_place.v
+
+ci:
+	$(PYTHON) -m unittest discover -s model
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(MAKE) cells synth place
+	$(MAKE) $(PLACED_V)
+	$(MAKE) equiv NETLIST=$(PLACED_V)
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+	$(MAKE) check-floorplan check-count
+	$(MAKE) check-cells check-vt NETLIST=$(PLACED_DEF)
+	$(MAKE) check-cells-demo check-vt-demo check-count-demo check-floorplan-demo
 
 clean:
 	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(DEMO_DIR)
