@@ -9,7 +9,7 @@
     "rtl/mme_carry_adder.sv",
     "rtl/mme_clock_gate.sv",
     "rtl/mme_core.sv",
-    "rtl/mme_count31.sv",
+    "rtl/mme_count15.sv",
     "rtl/mme_cur_store.sv",
     "rtl/mme_field_store.sv",
     "rtl/mme_lane.sv",

@@ -29,7 +29,10 @@ module mme_cur_store (
   logic [7:0]   write_row;
   logic [9:0]   write_address;
   logic [9:0]   write_line_base;
+  logic [2:0]   write_bank;        // one-hot, of write_address
+  logic [9:0]   write_next;
   logic         write_allowed;
+  logic         load_conflict;
   logic         write_row_end;
 
   // block loader
@@ -40,6 +43,8 @@ module mme_cur_store (
   logic         load_finished;
   logic [2:0]   load_count;
   logic [9:0]   load_address;
+  logic [2:0]   load_bank;         // one-hot, of load_address
+  logic [9:0]   load_next;
   logic         load_begin;
   logic         clk_write;
   logic         clk_load;
@@ -60,11 +65,28 @@ module mme_cur_store (
 
   assign last_column = 6'((width - 9'd1) >> 3);
 
+  function automatic logic [2:0] bank_of(input logic [9:0] address);
+    return 3'b001 << address[9:8];
+  endfunction
+
   // WRITE ADDRESSING
   // Row R overwrites row R - 2, so it waits until the loader has left that row.
   assign write_allowed = stream_enable & (write_row <= load_by + 8'd1);
   assign write_row_end = (write_column == last_column) & (write_line == 3'd7);
-  assign word_pop = word_valid & write_allowed & ~(load_busy & (load_address[9:8] == write_address[9:8]));
+  // The bank decodes are kept in registers beside the addresses, because the
+  // pop reaches the input buffer and all three banks in one cycle.
+  assign load_conflict = load_busy & |(load_bank & write_bank);
+  assign word_pop = word_valid & write_allowed & ~load_conflict;
+
+  always_comb begin
+    if (write_column != last_column) begin
+      write_next = write_address + 10'd1;
+    end else if (write_line != 3'd7) begin
+      write_next = write_line_base + LineStep;
+    end else begin
+      write_next = write_row[0] ? 10'd0 : ParityBase;
+    end
+  end
 
   mme_clock_gate u_gate_write (
     .clk         (clk),
@@ -79,6 +101,7 @@ module mme_cur_store (
       write_line <= '0;
       write_row <= '0;
       write_address <= '0;
+      write_bank <= 3'b001;
       write_line_base <= '0;
       rows_loaded <= '0;
     end else if (pass_start) begin
@@ -86,22 +109,22 @@ module mme_cur_store (
       write_line <= '0;
       write_row <= '0;
       write_address <= '0;
+      write_bank <= 3'b001;
       write_line_base <= '0;
       rows_loaded <= '0;
     end else begin
+      write_address <= write_next;
+      write_bank <= bank_of(write_next);
       if (write_column != last_column) begin
         write_column <= write_column + 6'd1;
-        write_address <= write_address + 10'd1;
       end else if (write_line != 3'd7) begin
         write_column <= '0;
         write_line <= write_line + 3'd1;
-        write_address <= write_line_base + LineStep;
         write_line_base <= write_line_base + LineStep;
       end else begin
         write_column <= '0;
         write_line <= '0;
         write_row <= write_row + 8'd1;
-        write_address <= write_row[0] ? 10'd0 : ParityBase;
         write_line_base <= write_row[0] ? 10'd0 : ParityBase;
       end
       if (write_row_end) begin
@@ -113,6 +136,8 @@ module mme_cur_store (
   // BLOCK LOADER
   // Eight reads, one a line, fill the buffer of the next block while the
   // search works on the other one.
+  assign load_next = load_begin ? (load_by[0] ? ParityBase : 10'd0) + {4'd0, load_bx[8:3]} : load_address + LineStep;
+
   assign load_begin = ~load_busy & ~load_finished & (rows_loaded > load_by) & ~buffer_full[load_select] & ~pass_start;
 
   mme_clock_gate u_gate_load (
@@ -131,6 +156,7 @@ module mme_cur_store (
       load_finished <= 1'b0;
       load_count <= '0;
       load_address <= '0;
+      load_bank <= 3'b001;
     end else if (pass_start) begin
       load_bx <= '0;
       load_by <= '0;
@@ -139,13 +165,16 @@ module mme_cur_store (
       load_finished <= 1'b0;
       load_count <= '0;
       load_address <= '0;
+      load_bank <= 3'b001;
     end else if (load_begin) begin
       load_busy <= 1'b1;
       load_count <= '0;
-      load_address <= (load_by[0] ? ParityBase : 10'd0) + {4'd0, load_bx[8:3]};
+      load_address <= load_next;
+      load_bank <= bank_of(load_next);
     end else begin
       load_count <= load_count + 3'd1;
-      load_address <= load_address + LineStep;
+      load_address <= load_next;
+      load_bank <= bank_of(load_next);
       if (load_count == 3'd7) begin
         load_busy <= 1'b0;
         load_select <= ~load_select;
@@ -197,8 +226,8 @@ module mme_cur_store (
     logic read_hit;
     logic write_hit;
 
-    assign read_hit = load_busy & (load_address[9:8] == 2'(b));
-    assign write_hit = word_pop & (write_address[9:8] == 2'(b));
+    assign read_hit = load_busy & load_bank[b];
+    assign write_hit = word_pop & write_bank[b];
 
     mme_sram_256x128 u_bank (
       .clk   (clk),

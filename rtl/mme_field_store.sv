@@ -287,7 +287,6 @@ module mme_field_store (
     .gated_clk   (clk_lookup)
   );
 
-  // A block without a row below gets (0, 0), which the start clears in.
   always_ff @(posedge clk_here) begin
     if (!rst_n) begin
       temporal_here <= '0;
@@ -296,6 +295,8 @@ module mme_field_store (
     end
   end
 
+  // The start loads (0, 0), which a block of the last row keeps as its
+  // vector below.
   always_ff @(posedge clk_below) begin
     if (!rst_n) begin
       temporal_below <= '0;

@@ -9,32 +9,55 @@ module mme_lane (
 );
 
   // COMPARE AND COUNT
+  // Each 31-bit half is counted as two 15-bit parts in the first stage, and
+  // the parts are joined in the second. Counting the whole half in the first
+  // stage missed the period once the window register's fan-out was placed.
   logic [127:0] diff;
-  logic [4:0]   count [2][2];
+  logic [3:0]   count [2][2][2];
 
   assign diff = window_bits ^ cur_block;
 
   for (genvar p = 0; p < 2; p++) begin : g_plane
     for (genvar h = 0; h < 2; h++) begin : g_half
-      mme_count31 u_count (
-        .bits  (diff[64*p+31*h +: 31]),
-        .count (count[p][h])
-      );
+      for (genvar k = 0; k < 2; k++) begin : g_part
+        mme_count15 u_count (
+          .bits  (diff[64*p + 31*h + 15*k +: 15]),
+          .count (count[p][h][k])
+        );
+      end
     end
   end
 
-  logic [4:0] count_q [2][2];
+  logic [3:0] count_q [2][2][2];
+  logic       odd_q [2][2];
   logic [1:0] spare_q [2];
   logic       open_q;
 
   always_ff @(posedge clk_count) begin
-    count_q[0][0] <= count[0][0];
-    count_q[0][1] <= count[0][1];
-    count_q[1][0] <= count[1][0];
-    count_q[1][1] <= count[1][1];
-    spare_q[0]    <= diff[63:62];
-    spare_q[1]    <= diff[127:126];
-    open_q        <= open;
+    for (int p = 0; p < 2; p++) begin
+      for (int h = 0; h < 2; h++) begin
+        count_q[p][h][0] <= count[p][h][0];
+        count_q[p][h][1] <= count[p][h][1];
+        odd_q[p][h]      <= diff[64*p + 31*h + 30];
+      end
+    end
+    spare_q[0] <= diff[63:62];
+    spare_q[1] <= diff[127:126];
+    open_q     <= open;
+  end
+
+  // HALF COUNTS
+  logic [4:0] half_count [2][2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_join
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      mme_carry_adder #(.WIDTH(4)) u_join (
+        .a        (count_q[p][h][0]),
+        .b        (count_q[p][h][1]),
+        .carry_in (odd_q[p][h]),
+        .sum      (half_count[p][h])
+      );
+    end
   end
 
   // PLANE TOTALS
@@ -42,8 +65,8 @@ module mme_lane (
 
   for (genvar p = 0; p < 2; p++) begin : g_total
     mme_carry_adder #(.WIDTH(5)) u_add (
-      .a        (count_q[p][0]),
-      .b        (count_q[p][1]),
+      .a        (half_count[p][0]),
+      .b        (half_count[p][1]),
       .carry_in (spare_q[p][0]),
       .sum      (total[p])
     );

@@ -65,7 +65,7 @@ module mme_pass_control (
   logic        clk_vec_count;
   logic        clk_pass_count;
 
-  // word positions of the pass: next word expected on each port
+  // next word expected on each port
   logic [5:0]  cur_column;
   logic [10:0] cur_line;
   logic        cur_done;
