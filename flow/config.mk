@@ -56,8 +56,29 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # LATER STAGES
-# Margins are in ps, the kit's time unit.
+# Margins are in ps, the kit's time unit. The flow times hold with the
+# sign-off's derates, uncertainty and reconvergence credit, so the hold margin
+# covers only the wires' change from estimate to extraction. Scan hops from QN
+# to SI cluster at 10 to 20 ps of slack, where a margin of 20 ps about
+# doubled the hold buffers at the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
+
+# CLOCK TREE
+# Timing repair runs in the post-tree hook, after the constraints are read
+# again with the tree in place. SDC_FILE is gone from the hooks by then, so
+# the file is passed under a name of its own. The tree builder spends skew on
+# timing unless a limit bounds it, and registers on port paths must stay
+# within 30 ps of the mean arrival.
+export FLOW_TIMING_SDC := $(SDC_FILE)
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_ARGS         = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                          -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

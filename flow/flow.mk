@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOOR_HOOKS = $(FLOW_SCRIPTS)/floorplan_pre.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
 
-.PHONY: floorplan place check-floorplan check-floorplan-demo layout-picture clean-flow
+.PHONY: floorplan place cts global-route route final stage-figures check-floorplan check-floorplan-demo layout-picture clean-flow
 
 # NETLIST AND CONSTRAINTS
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -98,6 +98,78 @@ $(FLOW_REPORTS)/3_place_checks.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/
 	mv $@.tmp $@
 
 place: $(FLOW_REPORTS)/3_place_checks.txt $(FLOW_RESULTS)/3_place.def
+
+# Placement figures, with ideal clocks, for comparison with the later stages
+$(FLOW_REPORTS)/3_place_figures.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/place_figures.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_figures.tcl RUN_LOG_NAME_STEM=3_place_figures
+
+# CLOCK TREE
+CTS_HOOKS = $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(CTS_HOOKS) $(FLOW_SDC)
+	$(ORFS) do-4_1_cts
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
+	$(ORFS) do-4_cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# ROUTING
+# Global routing is judged before detailed routing, from its congestion
+# report and its figures in 5_1_grt_figures.txt.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# FINAL DATABASE, NETLIST AND GDS
+# The final report writes 6_final.odb, .v and .spef. The DEF for sign-off is
+# written again from the database, with the keep-out's routing obstructions
+# that the report's own DEF leaves out, and the GDS is streamed from it in
+# the results folder, where the layer file's relative LEF paths hold.
+FINAL_HOOKS = $(FLOW_SCRIPTS)/final_pre.tcl $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+
+$(FLOW_LOGS)/6_report.log: $(FLOW_RESULTS)/5_route.odb $(FINAL_HOOKS)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_LOGS)/6_report.log
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb DEF_FILE=$@ $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+
+# STAGE FIGURES
+# Each stage's figures, the router's overflow and violations, and the wall
+# time and peak memory of every step
+STAGE_FIGURES = $(FLOW_WORK)/stage_figures.txt
+
+$(STAGE_FIGURES): $(FLOW_REPORTS)/3_place_figures.txt $(FLOW_RESULTS)/6_final.gds
+	{ for stage in 3_place 4_cts 5_1_grt 6_final; do \
+	    echo "[$$stage]"; cat $(FLOW_REPORTS)/$${stage}_figures.txt 2>/dev/null || echo "figures missing"; \
+	  done; \
+	  echo "[sram_clock]"; grep -v '^#' $(FLOW_REPORTS)/4_cts_sram_clock.txt; \
+	  echo "[routing]"; \
+	  grep -h '^Total ' $(FLOW_LOGS)/5_1_grt.log | tail -1 | awk '{ print "global_route_overflow", $$NF }'; \
+	  grep -h 'Number of violations' $(FLOW_LOGS)/5_2_route.log | tail -1 | sed -E 's/.*= *([0-9]+).*/detailed_route_violations \1/'; \
+	  echo "[steps]"; \
+	  for log in $(FLOW_LOGS)/[3-6]_*.log; do \
+	    grep -h 'Elapsed time' $$log | tail -1 | \
+	      sed -E "s|.*Elapsed time: ([0-9:.]+).*Peak memory: ([0-9]+)KB.*|$$(basename $$log .log) wall \1 peak_mb \2|"; \
+	  done | awk '{ $$NF = int($$NF / 1024); print }'; \
+	} > $@
+	cat $@
+
+stage-figures: $(STAGE_FIGURES)
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_FLOORPLAN = LEF_FILES='$(FLOW_LEFS)' FLOW_CONFIG=$(FLOW_CONFIG) \
