@@ -52,3 +52,6 @@ EQUIV_CMD = $(EQCHECK) --config job.yaml
 
 # SIMULATION
 SIM_CMD = $(POPPY) sim
+
+# Gate-level run of a netlist with the kit's cell models, paths and timing checks off: $(call SIM_GATE,FILE_LIST,TOP)
+SIM_GATE = $(POPPY) sim -nospecify --threads $(THREADS) -f $(1) --top $(2)
