@@ -16,6 +16,7 @@ NETLIST       ?= $(SYNTH_NETLIST)
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/scan.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -118,6 +119,7 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(CI_DIR)/function
 	$(MAKE) cells synth place
 	$(MAKE) $(PLACED_V)
+	$(MAKE) scan-shift scan-shift-demo
 	$(MAKE) equiv NETLIST=$(PLACED_V)
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) check-floorplan check-count
