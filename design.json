@@ -82,7 +82,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 16,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

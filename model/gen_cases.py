@@ -40,6 +40,22 @@ def displace(pixels, motion, rng):
     return result
 
 
+def move_regions(pixels, bands, rng):
+    """Next frame in which each band of eight lines holds regions of columns
+    x0 to x1 - 1 that move by their own (mx, my), later regions on top.
+    Uncovered pixels are new random content."""
+    height = len(pixels)
+    width = len(pixels[0])
+    result = texture(rng, width // 8, height // 8)
+    for band, regions in enumerate(bands):
+        for x0, x1, mx, my in regions:
+            for y in range(8 * band, 8 * band + 8):
+                for x in range(x0, x1):
+                    if 0 <= x + mx < width and 0 <= y + my < height:
+                        result[y + my][x + mx] = pixels[y][x]
+    return result
+
+
 def zero_field(width, height):
     return [0] * (width * height)
 
@@ -169,6 +185,84 @@ def case_texture(lanes):
                       Pass(True, second, first)]
 
 
+def case_wide(lanes):
+    # The full 2560-pixel line. Each block row is a band of its own, with a
+    # wide region at each side edge and five regions of 256 pixels between.
+    # The edge regions move by +127 or -128, so that the forward search
+    # reaches both ends of its range next to both edges. The backward pass
+    # reverses them, except that +128 is out of its range.
+    width, height = 320, 2
+    rng = random.Random(32002)
+    first = texture(rng, width, height)
+    middle = [(-127, 0), (96, 0), (-61, 1), (40, 0), (0, 0), (-13, -1), (7, 0), (113, 0)]
+    edges = [(127, -128), (-128, 127)]
+    bands = []
+    for by in range(height):
+        left, right = edges[by]
+        regions = [(0, 640, left, 0)]
+        for x0 in range(640, 1920, 256):
+            mx, my = middle[rng.randrange(len(middle))]
+            regions.append((x0, x0 + 256, mx, my))
+        regions.append((1920, 2560, right, 0))
+        bands.append(regions)
+    second = move_regions(first, bands, rng)
+
+    def motion(bx, by):
+        for x0, x1, mx, my in bands[by]:
+            if x0 <= 8 * bx < x1:
+                return mx, my
+        return 0, 0
+
+    def previous(bx, by):
+        if (3 * bx + by) % 17 == 9:
+            return (127, 16) if bx % 2 else (-128, -16)
+        return motion(bx, by)
+
+    settings = model.Settings(width, height, lanes, [0, 3, 7, 1, 5, 2, 4, 6], 24, 0x9C3B)
+    first = model.Frame.from_pixels(width, height, first)
+    second = model.Frame.from_pixels(width, height, second)
+    return settings, [Pass(False, first, second, vector_field(width, height, previous)),
+                      Pass(True, second, first)]
+
+
+def case_narrow(lanes):
+    # One block column of the greatest height, so that every plane word and
+    # every record starts a new line or row, and block rows pass 128. Bands
+    # of five block rows move only down or up, by up to 16 lines.
+    width, height = 1, 200
+    rng = random.Random(1200)
+    first = texture(rng, width, height)
+    motions = [16, -16, 13, -9, 0, 5, -3, 11]
+    band = [motions[rng.randrange(len(motions))] for _ in range(height // 5)]
+    second = displace(first, lambda x, y: (0, band[y // 40]), rng)
+
+    def previous(bx, by):
+        if by % 7 == 3:
+            return (127, 127) if by % 2 else (-128, -128)
+        return (0, band[by // 5])
+
+    settings = model.Settings(width, height, lanes, [2, 1, 3, 0, 4, 5, 1, 2], 6, 0x0001)
+    first = model.Frame.from_pixels(width, height, first)
+    second = model.Frame.from_pixels(width, height, second)
+    return settings, [Pass(False, first, second, vector_field(width, height, previous)),
+                      Pass(True, second, first)]
+
+
+def case_broad(lanes):
+    # A frame wider than 256 blocks and five block rows high, so that the
+    # reference store refills slots in the third block row. The testbench
+    # runs its forward pass into that row and then resets the core.
+    width, height = 257, 5
+    rng = random.Random(25705)
+    first = texture(rng, width, height)
+    second = displace(first, lambda x, y: (40, 3) if x < 1024 else (-77, -2), rng)
+    previous = vector_field(width, height, lambda bx, by: (40, 3) if bx < 128 else (-77, -2))
+    settings = model.Settings(width, height, lanes)
+    first = model.Frame.from_pixels(width, height, first)
+    second = model.Frame.from_pixels(width, height, second)
+    return settings, [Pass(False, first, second, previous)]
+
+
 def luma_stream():
     """Three frames of 100, 150 and 128 pixels a line. A sof arrives after
     30 pixels of an unfinished line, whose partial word is dropped."""
@@ -200,6 +294,9 @@ CASES = {
     "occlusion": case_occlusion,
     "edges": case_edges,
     "texture": case_texture,
+    "wide": case_wide,
+    "narrow": case_narrow,
+    "broad": case_broad,
 }
 
 

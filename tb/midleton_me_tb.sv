@@ -713,16 +713,27 @@ module midleton_me_tb;
   end
 
   // OUTPUT SINKS
+  // A sink may also hold ready low until it has seen valid in the cycle
+  // before, or hold it low for long spells that fill the record FIFO.
   bit vec_out_hold = 0;
   int vec_out_stall_percent = 0;
+  bit vec_out_after_valid = 0;
+  int vec_out_spell_every = 0;
+  int vec_out_spell_length = 0;
+  bit vec_out_seen = 0;
   bit vec_out_take = 0;
   bit plane_hold = 0;
   int plane_stall_percent = 0;
+  bit plane_after_valid = 0;
+  bit plane_seen = 0;
   bit plane_take = 0;
 
   always @(posedge core_clk) begin
-    vec_out_take = core_powered && !vec_out_hold && !chance(RANDOM_VEC_OUT, vec_out_stall_percent);
-    plane_take = core_powered && !plane_hold && !chance(RANDOM_PLANE, plane_stall_percent);
+    vec_out_take = core_powered && !vec_out_hold && !chance(RANDOM_VEC_OUT, vec_out_stall_percent) &&
+                   (!vec_out_after_valid || vec_out_seen) &&
+                   !(vec_out_spell_every > 0 && core_cycle % vec_out_spell_every < vec_out_spell_length);
+    plane_take = core_powered && !plane_hold && !chance(RANDOM_PLANE, plane_stall_percent) &&
+                 (!plane_after_valid || plane_seen);
   end
 
   // Inputs change a quarter period after the edge, as from a register
@@ -742,6 +753,8 @@ module midleton_me_tb;
     vec_in_sof = in_sof[VEC_IN];
     vec_out_ready = vec_out_take;
     plane_wr_ready = plane_take;
+    vec_out_seen = vec_out_valid === 1'b1;
+    plane_seen = plane_wr_valid === 1'b1;
   end
 
   // RECORD CHECKER
@@ -1013,6 +1026,7 @@ module midleton_me_tb;
   bit transfer_error [MAX_TRANSFERS];
   longint transfer_done_cycle [MAX_TRANSFERS];
   bit hready_low = 0;                       // another slave holds the bus
+  bit hwdata_late = 1;                      // write data settles late in its data phase
 
   assign ahb_hready = hready_low ? 1'b0 : ahb_hreadyout;
 
@@ -1063,8 +1077,14 @@ module midleton_me_tb;
       end else begin
         bus_idle();
       end
-      if (data_op >= 0 && transfer_write[data_op]) ahb_hwdata = transfer_wdata[data_op];
+      // Write data that changes after the falling edge shows a register
+      // that takes it on the wrong edge.
+      if (data_op >= 0 && transfer_write[data_op] && !hwdata_late) ahb_hwdata = transfer_wdata[data_op];
       else ahb_hwdata = random_word(RANDOM_TEST);
+      if (data_op >= 0 && transfer_write[data_op] && hwdata_late) begin
+        #(fabric_period * 0.8 - fabric_in_delay);
+        ahb_hwdata = transfer_wdata[data_op];
+      end
       @(posedge fabric_clk);
       if (data_op >= 0) begin
         if (ahb_hreadyout === 1'b1) begin
@@ -1212,9 +1232,9 @@ module midleton_me_tb;
     return 400 * blocks + 20000;
   endfunction
 
-  task automatic wait_records(int entry, int count);
+  task automatic wait_records(int entry, int count, int limit_cycles = 0);
     longint limit;
-    limit = core_cycle + pass_limit();
+    limit = core_cycle + (limit_cycles > 0 ? limit_cycles : pass_limit());
     while ((out_entry < entry || out_entry == entry && out_index < count) && core_cycle < limit)
       @(posedge core_clk);
     if (core_cycle >= limit) begin
@@ -1305,15 +1325,18 @@ module midleton_me_tb;
   endtask
 
   // COMMON PARTS OF THE RUNS
+  // A case may follow another in the same run once its passes are done.
   task automatic run_case(string name, int repeats);
+    int done_before;
+    done_before = passes_done;
     load_case(name);
     check_id();
     configure(1);
     for (int r = 0; r < repeats; r++) begin
       for (int p = 0; p < case_passes; p++) add_pass(p);
     end
-    wait_passes(repeats * case_passes, (repeats * case_passes) * pass_limit());
-    check_status_after(repeats * case_passes, case_bwd[case_passes - 1], name);
+    wait_passes(done_before + repeats * case_passes, (repeats * case_passes) * pass_limit());
+    check_status_after(done_before + repeats * case_passes, case_bwd[case_passes - 1], name);
     expect_reg(EVENTS, 32'h1F, 32'h01, {name, ": EVENTS after the passes"});
   endtask
 
@@ -1355,8 +1378,10 @@ module midleton_me_tb;
     if (name == "occlusion") begin
       set_stream_gaps(10, 3);
       vec_out_stall_percent = 10;
+      vec_out_after_valid = 1;
     end
     run_case(name, 1);
+    if (name == "fastpan") run_case("wide", 1);
   endtask
 
   // random stalls, junk words and noise on every stream
@@ -1379,6 +1404,7 @@ module midleton_me_tb;
     wait_passes(4, 4 * pass_limit());
     check_status_after(4, 0, "edges");
     expect_reg(EVENTS, 32'h1F, 32'h01, "edges: EVENTS");
+    run_case("narrow", 1);
   endtask
 
   // stalls at pass start and row changes
@@ -1389,6 +1415,8 @@ module midleton_me_tb;
     in_row_stall[VEC_IN] = 400;
     in_row_stall[CUR] = 150;
     in_row_stall[REF] = 250;
+    vec_out_spell_every = 3000;
+    vec_out_spell_length = 600;
     load_case("pan");
     check_id();
     configure(1);
@@ -1491,6 +1519,40 @@ module midleton_me_tb;
     configure(1);
     wait_passes(5, 2 * pass_limit());
     drain_luma();
+    test_broad_cut();
+  endtask
+
+  // A frame wider than 256 blocks refills reference slots from its third
+  // block row on, which needs the row count of the oldest block. The pass
+  // is checked into that row and then cut by a core reset.
+  task automatic test_broad_cut();
+    int entry;
+    int records_wanted;
+    longint limit;
+    load_case("broad");
+    check_id();
+    configure(1);
+    add_pass(0);
+    entry = out_count - 1;
+    out_may_abort[entry] = 1;
+    records_wanted = 2 * frame_width + 8;
+    wait_records(entry, records_wanted, 130 * records_wanted + 20000);
+    pulse_core_reset();
+
+    // the core drops the rest of the pass while it looks for sof
+    limit = core_cycle + 20000;
+    while ((in_entry[CUR] < entry_count || in_entry[REF] < entry_count || in_entry[VEC_IN] < entry_count) &&
+           core_cycle < limit) @(posedge core_clk);
+    if (core_cycle >= limit) fail("the rest of the cut pass was not dropped after the core reset");
+    core_cycles(200);
+    if (out_entry != entry || out_index < records_wanted)
+      fail($sformatf("cut pass: %0d records of entry %0d, expected at least %0d of entry %0d", out_index,
+                     out_entry, records_wanted, entry));
+    $display("pass entry %0d cut after %0d records", entry, out_index);
+    for (int s = 0; s < 3; s++) if (early_pass[s] == entry) early_pass[s] = -1;
+    out_entry++;
+    out_index = 0;
+    expect_reg(STATUS, 32'hFFFF_0003, 32'h0000_0001, "STATUS after the cut pass");
   endtask
 
   // fabric reset alone, in a pass and between passes
@@ -1941,8 +2003,10 @@ module midleton_me_tb;
     check_id();
     idle_noise = 1;
     plane_stall_percent = 30;
+    plane_after_valid = 1;
     start_luma(30);
     wait_plane_frames(2 * luma_frames, 100000);
+    plane_after_valid = 0;
 
     // ready held low from a frame's sof pixel until EVENTS shows the overflow
     plane_stall_percent = 0;
