@@ -107,6 +107,12 @@ check-count-demo:
 $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb scripts/write_netlist.tcl
 	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -no_init -exit scripts/write_netlist.tcl
 
+# README PICTURE
+doc/images/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(FLOW_LEFS)' DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/layout_picture.tcl
+
 # CONTINUOUS INTEGRATION
 SIGNOFF     := signoff
 SIGNOFF_CFG := signoff/$(TOP).toml

@@ -269,3 +269,60 @@ Scan uses muxed-D flip-flops (``SDFH``, output ``QN``), 16 chains (14 core,
 one video, one fabric). No chain crosses a domain or ends on a synchronizer's
 first stage. The flip-flops are swapped after the floorplan and stitched by
 location after the first global placement.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the north edge, where the frame
+memory controller sits, down to the minimum tree.
+
+- The core is sized for 46% utilization in a 3:2 rectangle. Synthesis of
+  ``LANES`` = 34 gives 23,523 um2 of cells and macros (17,199 um2 of it the 13
+  macros), so the core is about 51,100 um2. The first floorplans came out at
+  278 x 185 um (1.50:1) inside a die with a 2 um margin, and the outline is
+  fixed from the frozen netlist's area.
+- The fuse bank owns the southwest corner: 18% of the core width by 22% of its
+  height (about 50 x 41 um). It carries a hard placement blockage and routing
+  obstructions on M1 to M4, and the rows and rails are cut back to its edge.
+- Eleven 256x128 banks stand in one row under a 10.8 um strip of standard
+  cells at the north edge, which holds the stream port registers. The three
+  current-row banks are at the west end and the eight reference banks in the
+  middle, over the window aligner. Banks pair back to back in mirrored
+  orientations (N beside FN), so that the pins of two banks face each shared
+  channel. Channels are 14.04 um wide, the least width at which their rows get
+  taps, because rows run right up to the banks' sides.
+- The field bank and the row-above bank stand at the east edge under the row,
+  with their pins toward the candidate unit.
+- Stream pins are on the north edge over the logic that uses them, luma on the
+  west edge above the keep-out, and AHB-Lite and scan on the south edge east
+  of it.
+
+Power grid
+----------
+
+- Follow-pin rails on M1 and M2 feed the rows. M9 straps (0.8 um wide, VDD and
+  VSS pairs at a 10.8 um pitch, 26 a rail) run north to south and come down to
+  the rails in single-cut stacks, which leave M3 to M7 to the signals.
+- M8 straps run east to west over the banks at the same pitch and join the
+  banks' M4 supply bars by stacked vias. The M8 straps stop at the banks,
+  because elsewhere they would shade the signal layers for no gain.
+- Signals use M1 to M7 only.
+- The chip grid joins the block at both ends of every M9 strap, 52 feed points
+  a rail. Static IR drop is held to 2.5% of the supply on each rail, with
+  2.0 mW for each 256x128 bank and 1.2 mW for the 256x64 bank added to the
+  simulated power of the cells. The chip level must leave its own share of
+  drop beside this block's.
+
+Clock tree
+----------
+
+- Each clock has its own tree of ``BUFx12`` and ``BUFx12f`` LVT buffers, built
+  for 30 ps of skew, with clock wires estimated on M5.
+- The SRAM clock pins are taken off the tree before it is built and fed from
+  taps of their own after it, so that each bank is clocked ahead of the
+  registers that drive it. That meets most of the 50 ps SRAM hold without
+  delay cells, which the approved list lacks.
+- In shift mode the three clocks run in phase, so the fabric and video roots
+  are padded to the core tree's mean arrival.
+- ``scan_en`` is buffered and timed like data, and the scan ports in shift mode
+  are held to 4 ns each way.

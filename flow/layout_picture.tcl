@@ -5,10 +5,13 @@ read_def $::env(DEF_FILE)
 
 # Cells, banks, blockages and pins, without the supply mesh on top of them
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 1200.0}] \
+set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+# A routed picture shows its signal and clock wires as well
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+save_image -resolution [expr {$width / double($pixels)}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal [expr {$wires ? "true" : "false"}]] \
+  -display_option [list Nets/Clock [expr {$wires ? "true" : "false"}]] \
   -display_option {Misc/Instances/Blockages true} \
   $::env(PICTURE)

@@ -28,3 +28,124 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched into chains in the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[30]",
+  "ahb_hwdata[31]"]
+reason = "every access is a 32-bit word access, so the byte address and size are not decoded; HTRANS[0] only tells SEQ from NONSEQ; no register field uses bits 31:30"
+
+[[allow]]
+what = "unread_input"
+names = ["luma_data[0]", "luma_data[1]", "luma_data[2]", "luma_data[3]", "luma_data[4]",
+  "luma_data[5]", "luma_data[6]", "luma_data[7]"]
+reason = "only the top two Gray-coded planes are kept, and they depend on luma bits 9 and 8 alone"
+
+[[allow]]
+what = "unread_input"
+names = ["vec_in_data[16]", "vec_in_data[17]", "vec_in_data[18]", "vec_in_data[19]",
+  "vec_in_data[20]", "vec_in_data[21]", "vec_in_data[22]", "vec_in_data[23]", "vec_in_data[24]",
+  "vec_in_data[25]", "vec_in_data[26]", "vec_in_data[27]", "vec_in_data[28]", "vec_in_data[29]",
+  "vec_in_data[30]", "vec_in_data[31]", "vec_in_data[32]", "vec_in_data[33]", "vec_in_data[34]",
+  "vec_in_data[35]", "vec_in_data[36]", "vec_in_data[37]", "vec_in_data[38]", "vec_in_data[39]",
+  "vec_in_data[40]", "vec_in_data[41]", "vec_in_data[42]", "vec_in_data[43]", "vec_in_data[44]",
+  "vec_in_data[45]", "vec_in_data[46]", "vec_in_data[47]", "vec_in_data[48]", "vec_in_data[49]",
+  "vec_in_data[50]", "vec_in_data[51]", "vec_in_data[52]", "vec_in_data[53]", "vec_in_data[54]",
+  "vec_in_data[55]", "vec_in_data[56]", "vec_in_data[57]", "vec_in_data[58]", "vec_in_data[59]",
+  "vec_in_data[60]", "vec_in_data[61]", "vec_in_data[62]", "vec_in_data[63]"]
+reason = "the forward field uses only the vector of each record (bits 15:0)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_luma_fifo.rd_gray", "u_luma_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.set_request", "u_settings.set_ack", "u_settings.status_request", "u_settings.status_ack"]
+reason = "four-phase handshake levels of the settings and status transfers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.u_direction_event.toggle", "u_settings.u_framing_event.toggle",
+        "u_settings.u_luma_overflow_event.toggle", "u_settings.u_pass_done_event.toggle",
+        "u_settings.u_video_reset_event.toggle"]
+reason = "event toggles, spaced so that each change is seen before the next"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "asynchronous reset input into the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["vid_rst_n"]
+to = ["u_video_reset.stage1"]
+reason = "asynchronous reset input into the video domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.stage1"]
+reason = "asynchronous reset input into the fabric domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_video_reset.stage2"]
+reason = "reset notices: a domain's synchronized reset tells the other side of the FIFO and the fabric side to flush or resend"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_luma_fifo.g_entry[*].word"]
+to = ["u_plane_wr.plane_wr_data", "u_plane_wr.plane_wr_sof"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.set_held"]
+to = ["u_settings.set_core"]
+reason = "settings held in the fabric domain while the request is up, captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.status_held"]
+to = ["u_settings.status_fabric"]
+reason = "status held in the core domain while the request is up, captured once the synchronized request is seen"
+
+# Feed points: both ends of every M9 strap, where the chip's grid joins the block
+# (the straps of flow/pdn.tcl: 26 a rail, 10.8 um apart)
+[power]
+sources.VDD = [
+  ["M9", 5.652, 2.2], ["M9", 5.652, 187.9], ["M9", 16.452, 2.2], ["M9", 16.452, 187.9],
+  ["M9", 27.252, 2.2], ["M9", 27.252, 187.9], ["M9", 38.052, 2.2], ["M9", 38.052, 187.9],
+  ["M9", 48.852, 2.2], ["M9", 48.852, 187.9], ["M9", 59.652, 2.2], ["M9", 59.652, 187.9],
+  ["M9", 70.452, 2.2], ["M9", 70.452, 187.9], ["M9", 81.252, 2.2], ["M9", 81.252, 187.9],
+  ["M9", 92.052, 2.2], ["M9", 92.052, 187.9], ["M9", 102.852, 2.2], ["M9", 102.852, 187.9],
+  ["M9", 113.652, 2.2], ["M9", 113.652, 187.9], ["M9", 124.452, 2.2], ["M9", 124.452, 187.9],
+  ["M9", 135.252, 2.2], ["M9", 135.252, 187.9], ["M9", 146.052, 2.2], ["M9", 146.052, 187.9],
+  ["M9", 156.852, 2.2], ["M9", 156.852, 187.9], ["M9", 167.652, 2.2], ["M9", 167.652, 187.9],
+  ["M9", 178.452, 2.2], ["M9", 178.452, 187.9], ["M9", 189.252, 2.2], ["M9", 189.252, 187.9],
+  ["M9", 200.052, 2.2], ["M9", 200.052, 187.9], ["M9", 210.852, 2.2], ["M9", 210.852, 187.9],
+  ["M9", 221.652, 2.2], ["M9", 221.652, 187.9], ["M9", 232.452, 2.2], ["M9", 232.452, 187.9],
+  ["M9", 243.252, 2.2], ["M9", 243.252, 187.9], ["M9", 254.052, 2.2], ["M9", 254.052, 187.9],
+  ["M9", 264.852, 2.2], ["M9", 264.852, 187.9], ["M9", 275.652, 2.2], ["M9", 275.652, 187.9]
+]
+sources.VSS = [
+  ["M9", 4.052, 2.2], ["M9", 4.052, 187.9], ["M9", 14.852, 2.2], ["M9", 14.852, 187.9],
+  ["M9", 25.652, 2.2], ["M9", 25.652, 187.9], ["M9", 36.452, 2.2], ["M9", 36.452, 187.9],
+  ["M9", 47.252, 2.2], ["M9", 47.252, 187.9], ["M9", 58.052, 2.2], ["M9", 58.052, 187.9],
+  ["M9", 68.852, 2.2], ["M9", 68.852, 187.9], ["M9", 79.652, 2.2], ["M9", 79.652, 187.9],
+  ["M9", 90.452, 2.2], ["M9", 90.452, 187.9], ["M9", 101.252, 2.2], ["M9", 101.252, 187.9],
+  ["M9", 112.052, 2.2], ["M9", 112.052, 187.9], ["M9", 122.852, 2.2], ["M9", 122.852, 187.9],
+  ["M9", 133.652, 2.2], ["M9", 133.652, 187.9], ["M9", 144.452, 2.2], ["M9", 144.452, 187.9],
+  ["M9", 155.252, 2.2], ["M9", 155.252, 187.9], ["M9", 166.052, 2.2], ["M9", 166.052, 187.9],
+  ["M9", 176.852, 2.2], ["M9", 176.852, 187.9], ["M9", 187.652, 2.2], ["M9", 187.652, 187.9],
+  ["M9", 198.452, 2.2], ["M9", 198.452, 187.9], ["M9", 209.252, 2.2], ["M9", 209.252, 187.9],
+  ["M9", 220.052, 2.2], ["M9", 220.052, 187.9], ["M9", 230.852, 2.2], ["M9", 230.852, 187.9],
+  ["M9", 241.652, 2.2], ["M9", 241.652, 187.9], ["M9", 252.452, 2.2], ["M9", 252.452, 187.9],
+  ["M9", 263.252, 2.2], ["M9", 263.252, 187.9], ["M9", 274.052, 2.2], ["M9", 274.052, 187.9]
+]

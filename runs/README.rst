@@ -1,0 +1,77 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps, at the slow
+corner for setup and the fast corner for hold, and is reported by the flow
+unless the row says sign-off. "Cells" counts placed standard cells without
+taps, fill and decap; area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Record
+   * - 1
+     - before 4b8e268
+     - global placement, ``LANES`` = 32
+     - -62.5
+     - -223
+     - n/a
+     - 0
+     - n/a
+     - 6,724
+     - 42,730
+     - ``01_lanes.rst``
+   * - 2
+     - before 4b8e268
+     - GDS, ``LANES`` = 32
+     - +39.3
+     - 0
+     - +6.1
+     - 7
+     - 0 router
+     - 7,162
+     - 45,955
+     - ``01_lanes.rst``
+   * - 3
+     - 4b8e268
+     - global placement, ``LANES`` = 34
+     - -186.7
+     - -1,261
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 44,195
+     - ``02_placed_timing.rst``
+   * - 4
+     - fab7b4e
+     - global placement, ``LANES`` = 34
+     - -11.0
+     - -12.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 44,947
+     - ``02_placed_timing.rst``
+   * - 5
+     - 41991a8
+     - GDS, ``LANES`` = 34
+     - +33.4
+     - 0
+     - +7.7
+     - 4
+     - 0 router
+     - 7,574
+     - 48,046
+     - ``03_first_signoff.rst``

@@ -1,0 +1,77 @@
+# Midleton-ME
+
+Midleton-ME is the motion estimator of a laptop display driver's frame-rate
+converter. A 10-bit luma stream is reduced to its top two Gray-coded bit
+planes and written to frame memory. Each frame then gets a forward and a
+backward pass over 8x8 blocks: eight candidate vectors a block, each refined
+over 34 x 12 positions by an XOR-and-count lane array, with occlusion flags in
+the backward pass. It is one flat ASAP7 block, `midleton_me`, with a 1.067 GHz
+core clock, 13 SRAM macros and full scan.
+
+![Routed layout](doc/images/midleton_me_routed.png)
+
+The block is **not signed off**: the last whole sign-off run ended with open
+items, listed in `signoff/pending` and below.
+
+## Targets and results
+
+Figures come from the runs named in `runs/README.rst`, at the commit given.
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, slow corner | 0.937 ns, 3% uncertainty, 5% OCV | setup slack +33.4 ps after routing, extracted | flow 6_final, 41991a8 |
+| Hold, fast corner | 8 ps uncertainty | hold slack +7.7 ps after routing, extracted | flow 6_final, 41991a8 |
+| Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | bench, fab7b4e |
+| Left-neighbour loop | at most 16 cycles | 13 cycles (`STATUS.LOOP_MAX`) | bench, fab7b4e |
+| Placed instances | about 48,000 | 48,046 at `LANES` = 34 | flow 6_final, 41991a8 |
+| Cell list | no off-list instance | 0 of 48,046 | flow 6_final, 41991a8 |
+| SLVT share | at most 32% | 6.3% | flow 6_final, 41991a8 |
+| Starting utilization | 46% in a 3:2 core | 47.2% at the floorplan, 278.1 x 185.2 um (1.501:1) | CI placement, fab7b4e |
+| Placed timing (trial netlist) | within 5% of the period | worst slack -11.0 ps at placement | CI placement, fab7b4e |
+| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check | CI placement, fab7b4e |
+| Static IR drop | 2.5% per rail | not yet measured | open |
+| DRC and LVS | clean | see `runs/` | open |
+
+## Using the repository
+
+The tools that the project needs are installed on the build machine:
+synthesis, place and route, simulation and equivalence (see `tools/README.rst`
+for which tool runs each step), OpenROAD and its flow scripts, Yosys,
+Verilator, KLayout, Python 3 and the `signoff` command, which is the
+project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`,
+synthesis and the flow through global placement, the scan shift simulation,
+equivalence of the placed netlist with the RTL, `signoff run --early` on the
+placed DEF, and the own checks of floorplan, instance count, cell list and
+SLVT share with their failing demos.
+
+Other targets:
+
+| Target | Does |
+|---|---|
+| `make synth` | synthesis with the approved cell list |
+| `make place`, `make final` | the layout through placement, or to GDS |
+| `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
+| `make scan-shift SCAN_NETLIST=...` | shift every chain of a stitched netlist |
+| `make check-floorplan`, `check-count`, `check-cells`, `check-vt` | own checks |
+| `signoff run signoff/midleton_me.toml` | the whole sign-off |
+
+## Layout of the repository
+
+| Folder | Holds |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | SystemVerilog, one module a file, top `midleton_me` |
+| `model/` | bit-exact reference model and its tests |
+| `tb/`, `tests/cases/` | testbench and its generated cases |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | floorplan, pins, power grid, scan, clock tree and routing hooks |
+| `scripts/` | cell list, own checks and the scan shift bench |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `tools/` | tool commands, synthesis script, versions |
+| `runs/` | run table and records |
