@@ -53,5 +53,8 @@ EQUIV_CMD = $(EQCHECK) --config job.yaml
 # SIMULATION
 SIM_CMD = $(POPPY) sim
 
+# Four-state run of the RTL with a bench top: $(call SIM_RTL,FILE_LIST,TOP) [plusargs]
+SIM_RTL = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps
+
 # Gate-level run of a netlist with the kit's cell models, paths and timing checks off: $(call SIM_GATE,FILE_LIST,TOP)
 SIM_GATE = $(POPPY) sim -nospecify --threads $(THREADS) -f $(1) --top $(2)
