@@ -20,7 +20,7 @@ include scripts/scan.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo ci clean
+.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo signoff ci clean
 
 # CELL LIST
 cells: $(CELLS_DIR)/approved.txt
@@ -103,6 +103,34 @@ check-count-demo:
 	    echo "check-count-demo: the count did not fail on an unplaced instance as it must"; exit 1; fi; \
 	  echo "check-count-demo: the count failed on an unplaced instance, as expected"
 
+# FOUR-STATE CHECK AFTER RESET
+# No control output may be unknown once the resets have acted, and the check
+# must fail when a reset input is left unknown.
+XCHECK_DIR := build/xcheck
+XCHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
+$(XCHECK_DIR)/files.f: $(DESIGN) $(XCHECK_MODELS) tb/xcheck_tb.sv
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + sys.argv[2:]))' \
+	  $(DESIGN) $(XCHECK_MODELS) tb/xcheck_tb.sv > $@
+
+xcheck: $(XCHECK_DIR)/files.f
+	$(call SIM_RTL,$<,xcheck_tb) > $(XCHECK_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^XCHECK' $(XCHECK_DIR)/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log; then exit 1; fi
+
+xcheck-demo: $(XCHECK_DIR)/files.f
+	$(call SIM_RTL,$<,xcheck_tb) +x_input=core_rst_n > $(XCHECK_DIR)/demo.log 2>&1; status=$$?; \
+	  grep -E '^XCHECK' $(XCHECK_DIR)/demo.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^XCHECK FAIL' $(XCHECK_DIR)/demo.log; then \
+	    echo "xcheck-demo: the check did not fail with core_rst_n unknown as it must"; exit 1; fi; \
+	  echo "xcheck-demo: the check failed with core_rst_n unknown, as expected"
+
+# SIGN-OFF FEED POINTS
+# The chip's bumps over the final layout's M9 straps, for the static IR drop.
+signoff/$(TOP).feeds.toml: $(FLOW_RESULTS)/6_final.def scripts/power_feeds.py
+	$(PYTHON) scripts/power_feeds.py $< $@
+
 # NETLIST OF A LAYOUT STAGE
 $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb scripts/write_netlist.tcl
 	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -no_init -exit scripts/write_netlist.tcl
@@ -113,6 +141,20 @@ doc/images/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tc
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(FLOW_LEFS)' DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/layout_picture.tcl
 
+# WHOLE SIGN-OFF
+# From a clean checkout: the layout to GDS, the own scripts on the final
+# netlist and layout, then the sign-off command itself.
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_V   := $(FLOW_RESULTS)/6_final.v
+
+signoff: final signoff/$(TOP).feeds.toml
+	$(MAKE) xcheck xcheck-demo
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_V)
+	$(MAKE) check-floorplan
+	$(MAKE) check-count COUNT_DEF=$(FINAL_DEF)
+	$(MAKE) check-cells check-vt NETLIST=$(FINAL_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CFG)
+
 # CONTINUOUS INTEGRATION
 SIGNOFF     := signoff
 SIGNOFF_CFG := signoff/$(TOP).toml
@@ -122,7 +164,7 @@ PLACED_V    := $(FLOW_RESULTS)/3_place.v
 
 ci:
 	$(PYTHON) -m unittest discover -s model
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) cells synth place
 	$(MAKE) $(PLACED_V)
 	$(MAKE) scan-shift scan-shift-demo
@@ -130,6 +172,7 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) check-floorplan check-count
 	$(MAKE) check-cells check-vt NETLIST=$(PLACED_DEF)
+	$(MAKE) xcheck xcheck-demo
 	$(MAKE) check-cells-demo check-vt-demo check-count-demo check-floorplan-demo
 
 clean:

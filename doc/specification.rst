@@ -242,12 +242,16 @@ minimum compares that lane with the block's best so far on ``cost`` and
 one cycle. Candidates and rows arrive in the order of the tie rule, so this
 gives the winner defined above. Invalid positions are masked before the tree.
 
-Sizing
-~~~~~~
+Sizing and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
 
 ``LANES`` sets the size of the array. It is planned at 32 and accepted from 24
 to 40, and it is chosen at the first synthesis to bring the placed instance
 count nearest 48,000 (see ``runs/``).
+
+The RTL is frozen at ``LANES`` = 34, which placed 48,046 instances after
+routing. A change to the RTL from here on needs a reason from a report, a
+review finding or a failing test, and the outline below stays as it is.
 
 Clocks, resets and crossings
 ----------------------------
@@ -276,11 +280,13 @@ Floorplan
 The floorplan follows the data flow from the north edge, where the frame
 memory controller sits, down to the minimum tree.
 
-- The core is sized for 46% utilization in a 3:2 rectangle. Synthesis of
-  ``LANES`` = 34 gives 23,523 um2 of cells and macros (17,199 um2 of it the 13
-  macros), so the core is about 51,100 um2. The first floorplans came out at
-  278 x 185 um (1.50:1) inside a die with a 2 um margin, and the outline is
-  fixed from the frozen netlist's area.
+- The core is sized for 46% utilization in a 3:2 rectangle, from the frozen
+  netlist's measured area. The layout flow measures 23,879.8 um2 of cells and
+  macros (17,199 um2 of it the 13 macros), so the core needs 51,912 um2, which
+  is 279.0 x 186.0 um at 3:2. Snapped to the 0.054 um sites and 0.27 um rows
+  the core is 278.964 x 185.760 um (51,820 um2, 1.502:1) at (2.052, 2.160),
+  and the die is 283.043 x 190.038 um with a 2 um margin. This outline is fixed
+  in the flow (``DIE_AREA`` and ``CORE_AREA``).
 - The fuse bank owns the southwest corner: 18% of the core width by 22% of its
   height (about 50 x 41 um). It carries a hard placement blockage and routing
   obstructions on M1 to M4, and the rows and rails are cut back to its edge.

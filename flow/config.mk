@@ -27,9 +27,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export NUM_CORES = 8
 
 # FLOORPLAN
-export CORE_UTILIZATION  = 46
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN       = 2
+# The outline is frozen with the RTL. 46% utilization of the frozen netlist's
+# 23,879.8 um2 (cells and macros, as the flow measures them) in a 3:2 core gave
+# a core of 278.964 x 185.760 um, snapped to the rows and sites, 2 um inside the die.
+export DIE_AREA  = 0 0 283.043 190.038
+export CORE_AREA = 2.052 2.160 281.016 187.920
 
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl

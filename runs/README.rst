@@ -75,3 +75,14 @@ taps, fill and decap; area is standard-cell area.
      - 7,574
      - 48,046
      - ``03_first_signoff.rst``
+   * - 6
+     - 41991a8
+     - whole sign-off of run 5
+     - +44.0 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 4
+     - 0
+     - 7,574
+     - 48,046
+     - ``03_first_signoff.rst``

@@ -43,10 +43,18 @@ proc setting { name } {
   return [dict get $::settings $name]
 }
 
-result settings [expr {[setting CORE_UTILIZATION] == 46}] "CORE_UTILIZATION = [setting CORE_UTILIZATION]"
-set ratio [setting CORE_ASPECT_RATIO]
-result settings [expr {[string is double -strict $ratio] && abs($ratio - 2.0 / 3) <= 0.02 * 2.0 / 3}] \
-  "CORE_ASPECT_RATIO = $ratio, height over width of a 3:2 core"
+# Before the outline is frozen it comes from the utilization and the aspect
+# ratio; after, from the die and core boxes, which the outline and utilization
+# results below hold to 3:2 and 46%.
+if { [setting CORE_AREA] != "(unset)" } {
+  result settings [expr {[llength [setting CORE_AREA]] == 4 && [llength [setting DIE_AREA]] == 4}] \
+    "frozen outline: DIE_AREA = [setting DIE_AREA], CORE_AREA = [setting CORE_AREA]"
+} else {
+  result settings [expr {[setting CORE_UTILIZATION] == 46}] "CORE_UTILIZATION = [setting CORE_UTILIZATION]"
+  set ratio [setting CORE_ASPECT_RATIO]
+  result settings [expr {[string is double -strict $ratio] && abs($ratio - 2.0 / 3) <= 0.02 * 2.0 / 3}] \
+    "CORE_ASPECT_RATIO = $ratio, height over width of a 3:2 core"
+}
 result settings [expr {[setting MAX_ROUTING_LAYER] == "M7"}] "MAX_ROUTING_LAYER = [setting MAX_ROUTING_LAYER]"
 
 # OUTLINE
@@ -357,12 +365,13 @@ proc is_scan_flop { inst } {
   expr { [$inst findITerm SI] != "NULL" && [$inst findITerm SE] != "NULL" }
 }
 
-# Loads reached from a net through buffers and inverters: scan inputs and scan outputs
+# Loads reached from a net through buffers and inverters: scan inputs and scan outputs.
+# A flop that also drives wide functional logic can spread over hundreds of buffer nets.
 proc scan_loads { net } {
   set found {}
   set nets [list $net]
   set seen 0
-  while { $nets != {} && $seen < 64 } {
+  while { $nets != {} && $seen < 4096 } {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     incr seen

@@ -1,4 +1,4 @@
-include = "signoff/midleton_me.limits.toml"
+include = ["signoff/midleton_me.limits.toml", "signoff/midleton_me.feeds.toml"]
 design = "design.json"
 patience = 3
 
@@ -116,36 +116,3 @@ from = ["u_settings.status_held"]
 to = ["u_settings.status_fabric"]
 reason = "status held in the core domain while the request is up, captured once the synchronized request is seen"
 
-# Feed points: both ends of every M9 strap, where the chip's grid joins the block
-# (the straps of flow/pdn.tcl: 26 a rail, 10.8 um apart)
-[power]
-sources.VDD = [
-  ["M9", 5.652, 2.2], ["M9", 5.652, 187.9], ["M9", 16.452, 2.2], ["M9", 16.452, 187.9],
-  ["M9", 27.252, 2.2], ["M9", 27.252, 187.9], ["M9", 38.052, 2.2], ["M9", 38.052, 187.9],
-  ["M9", 48.852, 2.2], ["M9", 48.852, 187.9], ["M9", 59.652, 2.2], ["M9", 59.652, 187.9],
-  ["M9", 70.452, 2.2], ["M9", 70.452, 187.9], ["M9", 81.252, 2.2], ["M9", 81.252, 187.9],
-  ["M9", 92.052, 2.2], ["M9", 92.052, 187.9], ["M9", 102.852, 2.2], ["M9", 102.852, 187.9],
-  ["M9", 113.652, 2.2], ["M9", 113.652, 187.9], ["M9", 124.452, 2.2], ["M9", 124.452, 187.9],
-  ["M9", 135.252, 2.2], ["M9", 135.252, 187.9], ["M9", 146.052, 2.2], ["M9", 146.052, 187.9],
-  ["M9", 156.852, 2.2], ["M9", 156.852, 187.9], ["M9", 167.652, 2.2], ["M9", 167.652, 187.9],
-  ["M9", 178.452, 2.2], ["M9", 178.452, 187.9], ["M9", 189.252, 2.2], ["M9", 189.252, 187.9],
-  ["M9", 200.052, 2.2], ["M9", 200.052, 187.9], ["M9", 210.852, 2.2], ["M9", 210.852, 187.9],
-  ["M9", 221.652, 2.2], ["M9", 221.652, 187.9], ["M9", 232.452, 2.2], ["M9", 232.452, 187.9],
-  ["M9", 243.252, 2.2], ["M9", 243.252, 187.9], ["M9", 254.052, 2.2], ["M9", 254.052, 187.9],
-  ["M9", 264.852, 2.2], ["M9", 264.852, 187.9], ["M9", 275.652, 2.2], ["M9", 275.652, 187.9]
-]
-sources.VSS = [
-  ["M9", 4.052, 2.2], ["M9", 4.052, 187.9], ["M9", 14.852, 2.2], ["M9", 14.852, 187.9],
-  ["M9", 25.652, 2.2], ["M9", 25.652, 187.9], ["M9", 36.452, 2.2], ["M9", 36.452, 187.9],
-  ["M9", 47.252, 2.2], ["M9", 47.252, 187.9], ["M9", 58.052, 2.2], ["M9", 58.052, 187.9],
-  ["M9", 68.852, 2.2], ["M9", 68.852, 187.9], ["M9", 79.652, 2.2], ["M9", 79.652, 187.9],
-  ["M9", 90.452, 2.2], ["M9", 90.452, 187.9], ["M9", 101.252, 2.2], ["M9", 101.252, 187.9],
-  ["M9", 112.052, 2.2], ["M9", 112.052, 187.9], ["M9", 122.852, 2.2], ["M9", 122.852, 187.9],
-  ["M9", 133.652, 2.2], ["M9", 133.652, 187.9], ["M9", 144.452, 2.2], ["M9", 144.452, 187.9],
-  ["M9", 155.252, 2.2], ["M9", 155.252, 187.9], ["M9", 166.052, 2.2], ["M9", 166.052, 187.9],
-  ["M9", 176.852, 2.2], ["M9", 176.852, 187.9], ["M9", 187.652, 2.2], ["M9", 187.652, 187.9],
-  ["M9", 198.452, 2.2], ["M9", 198.452, 187.9], ["M9", 209.252, 2.2], ["M9", 209.252, 187.9],
-  ["M9", 220.052, 2.2], ["M9", 220.052, 187.9], ["M9", 230.852, 2.2], ["M9", 230.852, 187.9],
-  ["M9", 241.652, 2.2], ["M9", 241.652, 187.9], ["M9", 252.452, 2.2], ["M9", 252.452, 187.9],
-  ["M9", 263.252, 2.2], ["M9", 263.252, 187.9], ["M9", 274.052, 2.2], ["M9", 274.052, 187.9]
-]

@@ -44,7 +44,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`,
+It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`,
 synthesis and the flow through global placement, the scan shift simulation,
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
 placed DEF, and the own checks of floorplan, instance count, cell list and
