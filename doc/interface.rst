@@ -366,7 +366,9 @@ lags the core by up to about 16 ``fabric_clk`` cycles. ``CONFIGURED`` is set
 once the core has received a settings set since its own reset. ``PASS_ACTIVE``
 is set from the start of a pass to its end. ``LAST_BACKWARD`` is the direction
 of the running or last pass. ``LOOP_MAX`` is the longest left-neighbour loop
-seen since the core's reset, in ``core_clk`` cycles (see the specification).
+seen since the core's reset, in ``core_clk`` cycles (see the specification),
+over the blocks that followed their left neighbour without a stall. It
+saturates at 255.
 ``PASS_COUNT`` counts finished passes since the core's reset and wraps.
 
 Events

@@ -306,18 +306,36 @@ memory controller sits, down to the minimum tree.
 Power grid
 ----------
 
-- Follow-pin rails on M1 and M2 feed the rows. M9 straps (0.8 um wide, VDD and
-  VSS pairs at a 10.8 um pitch, 26 a rail) run north to south and come down to
-  the rails in single-cut stacks, which leave M3 to M7 to the signals.
-- M8 straps run east to west over the banks at the same pitch and join the
-  banks' M4 supply bars by stacked vias. The M8 straps stop at the banks,
-  because elsewhere they would shade the signal layers for no gain.
+- Follow-pin rails on M1 and M2 feed the rows.
+- M9 straps (1.6 um wide, VDD and VSS pairs at a 10.8 um pitch, 26 a rail)
+  run north to south from die edge to die edge. They come down to the rails in
+  single-cut stacks, which leave M3 to M7 to the signals.
+- Over the standard cells, M8 straps 0.1 um wide run east to west in every gap
+  between two rails, alternating VDD and VSS. Each meets every M9 strap of its
+  net in a via array at a 0.114 um cut pitch, so the two layers form one mesh
+  for each rail and a bump's current spreads both ways. A wider M8 strap would cover
+  whole rails and cut them off from M9, because their stacks cannot pass a
+  strap of the other net.
+- Over the banks, where there are no rails, M8 straps are 1.6 um wide at half
+  the M9 pitch, with full arrays to M9. Stacked vias of four cuts join them to
+  the banks' M4 supply bars at the middle of each bank.
 - Signals use M1 to M7 only.
-- The chip grid joins the block at both ends of every M9 strap, 52 feed points
-  a rail. Static IR drop is held to 2.5% of the supply on each rail, with
-  2.0 mW for each 256x128 bank and 1.2 mW for the 256x64 bank added to the
-  simulated power of the cells. The chip level must leave its own share of
-  drop beside this block's.
+- The chip feeds the block from flip-chip bumps with 16 um pads, in four rows
+  50 um apart. Along a row VDD and VSS bumps alternate 25 um apart, and each
+  row starts with the other rail, so each rail has a bump every 50 um along a
+  row and from row to row. The array is centred on the die (11 columns from
+  x = 16.5 um, rows from y = 20 um), 22 bumps a rail, and both rails reach the
+  east and west columns. We use 50 um, the top of the 40 to 50 um range,
+  because it needs the fewest bumps and leaves 9 um between pads. With the
+  rows swapped, ten of the thirteen banks, the field bank included, have a
+  feed point of each rail over them. Every M9 strap under a pad is fed at the
+  pad's centre.
+  ``scripts/power_feeds.py`` writes these feed points into
+  ``signoff/midleton_me.feeds.toml`` from the final DEF.
+- Static IR drop is held to 2.5% of the supply on each rail, with 2.0 mW for
+  each 256x128 bank and 1.2 mW for the 256x64 bank added to the simulated
+  power of the cells. The chip level must leave its own share of drop beside
+  this block's.
 
 Clock tree
 ----------

@@ -5,27 +5,42 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# CORE GRID
+# RAILS
 # Rails on M1 and M2 follow the rows, so they stop at the fuse keep-out and
-# at the macro halos. M9 straps come down to the rails in single-cut stacks,
-# which leave M3 to M7 to the signals. At a 10.8 um pitch every 14 um channel
-# between banks gets a VDD and VSS pair for its own short rails.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# at the macro halos.
+define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.8 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -max_rows 1
+
+# M8 AND M9 MESH
+# M9 straps run north to south at a 10.8 um pitch, so that every 14 um channel
+# between banks gets a VDD and VSS pair for its own short rails. They come
+# down to the rails in single-cut stacks, which leave M3 to M7 to the signals,
+# and run out to the die edge, or the stacks on the outermost rails overhang
+# their ends and are dropped (PDN-0195).
+# M8 runs east to west between every two rails, one strap to each gap and
+# alternating nets, and meets every M9 strap of its net in a via array. A
+# wider M8 strap would cover whole rails and cut them off from M9, because a
+# stack cannot pass a strap of the other net. The stacks and the arrays must
+# come from one grid, or the stacks land inside the arrays (V8 spacing); with
+# M8 in the rails' grid pdngen stops on channels that it cannot repair
+# (PDN-0179), so the rails have a grid of their own.
+define_pdn_grid -name mesh -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid mesh -layer M8 -width 0.1 -spacing 0.17 -pitch 0.54 -offset 2.025
+
+add_pdn_connect -grid mesh -layers {M2 M9} -max_columns 1 -max_rows 1
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
-# M8 runs across the banks only, where there are no rails for it to shadow.
-# Stacked vias join the banks' M4 supply bars to it, and it meets M9 above.
-# The M4 bars run parallel to M8, so each via is held to a few cuts; a full
-# array would lay bars on M5 to M7 across the bank and close it to signals.
-# Wider cut pitches keep V6 and V8 arrays within the deck's spacing rules,
-# which the default arrays break.
+# Over the banks, where there are no rails, M8 straps are wide, at half the
+# M9 pitch, and join the banks' M4 supply bars by stacked vias. The M4 bars
+# run parallel to M8, so each via is held to a few cuts; a full array would
+# lay bars on M5 to M7 across the bank and close it to signals.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -36,6 +51,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 define_pdn_grid -macro -name sram -cells $sram_masters -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

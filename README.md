@@ -19,18 +19,19 @@ Figures come from the runs named in `runs/README.rst`, at the commit given.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 0.937 ns, 3% uncertainty, 5% OCV | setup slack +33.4 ps after routing, extracted | flow 6_final, 41991a8 |
-| Hold, fast corner | 8 ps uncertainty | hold slack +7.7 ps after routing, extracted | flow 6_final, 41991a8 |
-| Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | bench, fab7b4e |
+| Core clock, slow corner | 0.937 ns, 3% uncertainty, 5% OCV | setup slack +44.0 ps (sign-off, extracted) | run 6, 41991a8 |
+| Hold, fast corner | 8 ps uncertainty | hold slack +3.7 ps (sign-off, shift mode) | run 6, 41991a8 |
+| Port budgets | as the specification gives | met in both modes, except scan ports in functional mode, which the limits do not cover (open) | run 6, 41991a8 |
+| Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | run 6, 41991a8 |
 | Left-neighbour loop | at most 16 cycles | 13 cycles (`STATUS.LOOP_MAX`) | bench, fab7b4e |
-| Placed instances | about 48,000 | 48,046 at `LANES` = 34 | flow 6_final, 41991a8 |
-| Cell list | no off-list instance | 0 of 48,046 | flow 6_final, 41991a8 |
-| SLVT share | at most 32% | 6.3% | flow 6_final, 41991a8 |
-| Starting utilization | 46% in a 3:2 core | 47.2% at the floorplan, 278.1 x 185.2 um (1.501:1) | CI placement, fab7b4e |
-| Placed timing (trial netlist) | within 5% of the period | worst slack -11.0 ps at placement | CI placement, fab7b4e |
-| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check | CI placement, fab7b4e |
-| Static IR drop | 2.5% per rail | not yet measured | open |
-| DRC and LVS | clean | see `runs/` | open |
+| Placed instances | about 48,000 | 48,046 at `LANES` = 34 | run 5, 41991a8 |
+| Cell list | no off-list instance | 0 of 48,046 | run 5, 41991a8 |
+| SLVT share | at most 32% | 6.3% | run 5, 41991a8 |
+| Starting utilization | 46% in a 3:2 core | 47.4% at the floorplan, core 278.96 x 185.76 um (1.502:1), frozen | run 5, 59e4275 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check and sign-off | run 6, 41991a8 |
+| Static IR drop | 2.5% per rail at the bump feeds | not met, see `runs/04_power_grid.rst` (open) | open |
+| DRC and LVS | clean | 0 DRC, LVS clean | run 6, 41991a8 |
+| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 85% (control) | run 6, 41991a8 |
 
 ## Using the repository
 
