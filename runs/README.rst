@@ -86,3 +86,25 @@ taps, fill and decap; area is standard-cell area.
      - 7,574
      - 48,046
      - ``03_first_signoff.rst``
+   * - 7
+     - b6dbf88
+     - GDS with the M8 and M9 mesh (run P4)
+     - +46.1
+     - 0
+     - +7.6
+     - 5
+     - 0
+     - 7,593
+     - 48,426
+     - ``04_power_grid.rst``
+   * - 8
+     - b6dbf88
+     - whole sign-off of run 7, SIGNOFF OPEN
+     - +47.1 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 5
+     - 0
+     - 7,593
+     - 48,426
+     - ``05_signoff.rst``
