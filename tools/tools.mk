@@ -16,6 +16,7 @@ SS_LIBS := $(foreach vt,$(ASAP7_VTS), \
              $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
              $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 SYNTH_LIBS := $(strip $(SS_LIBS) $(MACRO_LIBS))
 
