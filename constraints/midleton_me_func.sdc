@@ -26,7 +26,11 @@ if {!$scan_en_free} {
 }
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The integration views are written with ideal inputs, so that the chip level
+# adds its own drivers once and not on top of this one.
+if {!([info exists ::ideal_input_drive] && $::ideal_input_drive)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES
@@ -42,7 +46,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 set outside [at_mean_arrival core_clk]
 
 # plane reads
-set plane_read_in [get_ports {cur_rd_valid cur_rd_sof cur_rd_bwd cur_rd_data[*] ref_rd_valid ref_rd_sof ref_rd_bwd ref_rd_data[*]}]
+set plane_read_in [get_ports {cur_rd_valid cur_rd_sof cur_rd_bwd cur_rd_pass[*] cur_rd_data[*] ref_rd_valid ref_rd_sof ref_rd_bwd ref_rd_pass[*] ref_rd_data[*]}]
 set_input_delay {*}$outside -max 375 $plane_read_in
 set_input_delay {*}$outside -min 0 $plane_read_in
 set_output_delay {*}$outside -max 330 [get_ports {cur_rd_ready ref_rd_ready}]
@@ -55,14 +59,14 @@ set_input_delay {*}$outside -max 470 [get_ports plane_wr_ready]
 set_input_delay {*}$outside -min 0 [get_ports plane_wr_ready]
 
 # forward field in
-set_input_delay {*}$outside -max 420 [get_ports {vec_in_valid vec_in_sof vec_in_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {vec_in_valid vec_in_sof vec_in_data[*]}]
+set_input_delay {*}$outside -max 420 [get_ports {vec_in_valid vec_in_sof vec_in_pass[*] vec_in_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {vec_in_valid vec_in_sof vec_in_pass[*] vec_in_data[*]}]
 set_output_delay {*}$outside -max 420 [get_ports vec_in_ready]
 set_output_delay {*}$outside -min 0 [get_ports vec_in_ready]
 
 # vectors out
-set_output_delay {*}$outside -max 470 [get_ports {vec_out_valid vec_out_sof vec_out_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {vec_out_valid vec_out_sof vec_out_data[*]}]
+set_output_delay {*}$outside -max 470 [get_ports {vec_out_valid vec_out_sof vec_out_pass[*] vec_out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {vec_out_valid vec_out_sof vec_out_pass[*] vec_out_data[*]}]
 set_input_delay {*}$outside -max 470 [get_ports vec_out_ready]
 set_input_delay {*}$outside -min 0 [get_ports vec_out_ready]
 
@@ -198,6 +202,14 @@ set_false_path -hold -from $from_cells -to $to_cells
 set from_cells [get_cells {u_core_reset.stage2* u_video_reset.stage2*}]
 set to_cells [get_cells {u_luma_fifo.u_rd_reset_sync.stage1* u_luma_fifo.u_wr_reset_sync.stage1* u_settings.u_core_reset_sync.stage1* u_settings.u_video_reset_sync.stage1*}]
 # Each domain's synchronized reset tells the others through a synchronizer without a reset
+set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from $from_cells -to $to_cells
+
+# luma FIFO write side holding, vid_clk to core_clk
+set from_cells [get_cells u_luma_fifo.wr_holding*]
+set to_cells [get_cells u_luma_fifo.u_wr_holding_sync.stage1*]
+# A level that the read side waits for before it clears its pointer in a core reset
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
 # Asynchronous clocks have no hold relation
 set_false_path -hold -from $from_cells -to $to_cells

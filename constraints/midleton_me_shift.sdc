@@ -20,7 +20,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The integration views are written with ideal inputs, so that the chip level
+# adds its own drivers once and not on top of this one.
+if {!([info exists ::ideal_input_drive] && $::ideal_input_drive)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES
@@ -34,8 +38,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
 # CORE_CLK PORTS
 set outside [at_mean_arrival core_clk]
-set core_in [get_ports {core_rst_n cur_rd_valid cur_rd_sof cur_rd_bwd cur_rd_data[*] ref_rd_valid ref_rd_sof ref_rd_bwd ref_rd_data[*] plane_wr_ready vec_in_valid vec_in_sof vec_in_data[*] vec_out_ready}]
-set core_out [get_ports {cur_rd_ready ref_rd_ready plane_wr_valid plane_wr_sof plane_wr_data[*] vec_in_ready vec_out_valid vec_out_sof vec_out_data[*]}]
+set core_in [get_ports {core_rst_n cur_rd_valid cur_rd_sof cur_rd_bwd cur_rd_pass[*] cur_rd_data[*] ref_rd_valid ref_rd_sof ref_rd_bwd ref_rd_pass[*] ref_rd_data[*] plane_wr_ready vec_in_valid vec_in_sof vec_in_pass[*] vec_in_data[*] vec_out_ready}]
+set core_out [get_ports {cur_rd_ready ref_rd_ready plane_wr_valid plane_wr_sof plane_wr_data[*] vec_in_ready vec_out_valid vec_out_sof vec_out_pass[*] vec_out_data[*]}]
 for {set chain 0} {$chain < 14} {incr chain} {
   lappend core_in [get_ports "scan_in\[$chain\]"]
   lappend core_out [get_ports "scan_out\[$chain\]"]

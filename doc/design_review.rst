@@ -121,3 +121,68 @@ written. The last column names the bench run (``+test=NAME`` in
        and hold buffers on their own line of the size table.
      - First routed run: hold slack at the fast corner into the SRAMs and the
        hold buffer count.
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, after RTL freeze, worked
+four more cases through the reset and stream rules. Each became a bench check
+on the design as it stood, and the design was changed where the check showed
+the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A core reset lands after ``cur_rd`` has delivered the ``sof`` word of
+       forward pass N and before ``ref_rd`` has. Afterwards ``cur_rd`` offers
+       pass N+1 (backward) against pass N (forward) on ``ref_rd``. The
+       directions differ, both ``sof`` words are dropped, and since the
+       directions alternate every later pair differs too. A slip on
+       ``vec_in``, which carries no direction, goes unseen.
+     - serious
+     - A 4-bit pass number with ``sof`` on all three inputs. Inputs behind
+       the furthest one drop their ``sof`` words until the numbers agree, and
+       ``PASS_MISMATCH`` is set. ``vec_out_pass`` carries the number out.
+     - ``core_reset``: streams one pass apart after a reset, three ways,
+       then the next pass against the model with its ``vec_out_pass``.
+       ``registers``: numbers seven ahead and eight behind without a reset.
+   * - 14
+     - A core reset pulse that the core's synchronizer catches lasts two core
+       cycles (1.9 ns) inside. The fabric side, sampling every 2.5 ns, can
+       miss it, and then never resends the settings, so the core waits for a
+       register write. The video side can miss it too and leave the FIFO
+       pointers apart.
+     - serious
+     - Every reset synchronizer holds its domain in reset for at least 30 ns,
+       which every other domain samples within three of its own cycles.
+     - ``core_reset``, ``fabric_reset`` and ``video_reset``: a reset pulse of
+       one clock period, then the settings, the FIFO and the ports checked
+       against the 30 ns stretch.
+   * - 15
+     - A 1 us core reset in the middle of a luma frame flushes four words.
+       If the plane generator went on packing, the rest of the frame would be
+       written four words early with nothing to mark it.
+     - moderate
+     - The plane generator already dropped pixels to the next ``luma_sof``
+       while it saw the core reset, so the frame was cut. The cut was not
+       reported, and now sets ``CORE_RESET``.
+     - ``luma``: a 1 us core reset in mid frame while luma continues, then
+       ``plane_wr`` and ``EVENTS``. ``core_reset``: the same after a short
+       reset.
+   * - 16
+     - An AHB transfer addressed in the last cycle before the fabric reset
+       reaches the logic has its data phase in the first reset cycle. It was
+       answered OKAY, so a write was acknowledged and lost and a read
+       returned data from registers about to clear.
+     - serious
+     - A transfer whose address or data phase falls in reset gets the
+       two-cycle ERROR response and has no effect.
+     - ``fabric_reset``: a read and a write addressed in the last cycle
+       before the reset reaches the logic.

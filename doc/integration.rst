@@ -13,8 +13,9 @@ Clocks and resets
   all three as asynchronous, so no phase relation is needed between them.
 - Every clock must run while its reset is low, because every register has a
   synchronous reset from a two-flop synchronizer.
-- Each reset must stay low for at least 32 ns, so that the other domains see
-  it through their synchronizers.
+- A reset pulse of any length that reaches a domain's logic holds that
+  domain in reset for at least 30 ns, so the other domains always see it. A
+  pulse shorter than one clock period may be missed and then resets nothing.
 - In shift mode every clock runs at 100 MHz and the tester drives the three
   clocks in phase. ``scan_en`` must be low in functional mode.
 
@@ -29,7 +30,9 @@ Streams
   is registered inside the block.
 - A pass needs the three inputs of ``interface.rst`` in order. The controller
   sends the plane words of the current and reference frames with ``sof`` and
-  the same ``bwd`` bit on both, and the forward field on ``vec_in``. For the
+  the same ``bwd`` bit on both, and the forward field on ``vec_in``. It numbers
+  the passes modulo 16 on all three inputs, so that the block can bring them
+  back to one pass after a core reset. For the
   first forward pass after start-up a field of zero records serves.
 
 Registers and interrupts

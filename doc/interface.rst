@@ -29,9 +29,13 @@ The three clocks are asynchronous to each other. Each reset port
 (``core_rst_n``, ``vid_rst_n``, ``fabric_rst_n``) is an asynchronous,
 active-low input that is synchronized to its own clock by two flip-flops.
 The logic of a domain is in reset from the second rising edge of its clock
-after the reset port falls until the second rising edge after it rises. The
-clock must run during reset, and a reset must be held low for at least 32 ns
-so that every other domain sees it.
+after the reset port falls until the second rising edge after it rises, and
+for at least 32 ``core_clk``, 8 ``vid_clk`` or 12 ``fabric_clk`` cycles
+(30 ns) however short the pulse on the port was. The other domains see every
+reset that reaches the logic, because none of them needs more than three of its
+own cycles to sample a level through its synchronizer. A pulse on the port
+that is shorter than one clock period may be missed altogether, and then no
+logic is reset. The clocks must run during reset.
 
 Stream convention
 -----------------
@@ -79,6 +83,11 @@ Ports
      - 1
      - core
      - pass direction, read with ``sof`` (1 = backward)
+   * - ``cur_rd_pass``
+     - in
+     - 4
+     - core
+     - pass number, read with ``sof``
    * - ``ref_rd_*``
      - as ``cur_rd_*``
      -
@@ -114,6 +123,11 @@ Ports
      - 1
      - core
      - first record of a pass
+   * - ``vec_in_pass``
+     - in
+     - 4
+     - core
+     - pass number, read with ``sof``
    * - ``vec_out_valid``, ``vec_out_ready``
      - out, in
      - 1
@@ -129,6 +143,11 @@ Ports
      - 1
      - core
      - first record of a pass
+   * - ``vec_out_pass``
+     - out
+     - 4
+     - core
+     - pass number of the pass, with every record
    * - ``luma_valid``
      - in
      - 1
@@ -247,21 +266,41 @@ writes one record per block. It is made of these transfers, each in order:
 - ``W * H`` records on ``vec_in``,
 - ``W * H`` records on ``vec_out``.
 
-The first word or record of each input carries ``sof``. While no pass is
-running and the core holds settings with ``ENABLE`` set, each input stream
-accepts and drops words until its next word carries ``sof``, and then holds
-that word (``ready`` low) until all three inputs hold a ``sof`` word. The pass
-then starts if ``cur_rd_bwd`` equals ``ref_rd_bwd`` on those words, and its
-direction is that bit. Otherwise the three ``sof`` words are dropped, the
-``DIRECTION_MISMATCH`` event is set and the search for ``sof`` begins again.
-While ``ENABLE`` is clear, or before the core has received settings since its
-own reset, the input streams do not accept words.
+The first word or record of each input carries ``sof`` and the pass number
+(``cur_rd_pass``, ``ref_rd_pass``, ``vec_in_pass``). The source numbers the
+passes in order, modulo 16, with one number for all three inputs of a pass,
+and each forward or backward pass gets a number of its own. The number is read
+only on a ``sof`` word.
+
+While no pass is running and the core holds settings with ``ENABLE`` set,
+each input stream accepts and drops words until its next word carries ``sof``,
+and then holds that word (``ready`` low) until all three inputs hold a ``sof``
+word. The core then compares the three pass numbers:
+
+- If they are equal and ``cur_rd_bwd`` equals ``ref_rd_bwd``, the pass starts
+  and its direction is that bit.
+- If they are equal and the ``bwd`` bits differ, the three ``sof`` words are
+  dropped, the ``DIRECTION_MISMATCH`` event is set and the search for ``sof``
+  begins again on all three inputs.
+- If they differ, each number is read as an offset from ``cur_rd_pass``,
+  ``(n - cur_rd_pass) mod 16`` taken as a signed value from -8 to 7, with 0
+  for ``cur_rd`` itself. Every input whose offset is below the largest of the
+  three drops its ``sof`` word and searches for its next one, while the inputs
+  at the largest offset keep holding theirs. ``PASS_MISMATCH`` is set.
+
+This brings inputs that have slipped apart, for example by a core reset that
+came after one input had delivered its ``sof`` word and before another had,
+back to the same pass. Inputs up to seven passes apart meet at the pass of the
+input that is furthest ahead, and the passes before it are skipped. While
+``ENABLE`` is clear, or before the core has received settings since its own
+reset, the input streams do not accept words.
 
 During a pass each input accepts exactly its count of words. A ``sof`` bit on
 any other word of the pass is read as data and sets the ``FRAMING`` event.
 Once an input has delivered its count it accepts nothing more until the pass
 ends. The pass ends when its last record has been transferred on ``vec_out``,
-which sets ``PASS_DONE``. The first record of a pass carries ``vec_out_sof``.
+which sets ``PASS_DONE``. The first record of a pass carries ``vec_out_sof``,
+and every record carries the pass number on ``vec_out_pass``.
 
 The settings (``FRAME_SIZE``, ``PENALTY_LO``, ``PENALTY_HI``, ``OCCLUSION``,
 ``SEED``) are taken at the start of a pass and hold for the whole pass.
@@ -285,7 +324,9 @@ through an eight-word FIFO and leave on ``plane_wr`` in order.
 If a word completes while the FIFO is full, the word and the rest of that frame
 are dropped up to the next ``luma_sof``, and ``LUMA_OVERFLOW`` is set. Pixels
 before the first ``luma_sof`` after a reset of the video or the core domain are
-dropped.
+dropped. A reset of either domain therefore cuts the frame in progress: no
+later word of it leaves on ``plane_wr``, and the next word there carries
+``plane_wr_sof``. The cut is reported as ``VIDEO_RESET`` or ``CORE_RESET``.
 
 Registers
 ---------
@@ -342,12 +383,13 @@ an OKAY response.
      - ``EVENTS``
      - RW1C
      - 0x0000_0000
-     - [0] ``PASS_DONE``, [1] ``LUMA_OVERFLOW``, [2] ``DIRECTION_MISMATCH``, [3] ``VIDEO_RESET``, [4] ``FRAMING``
+     - [0] ``PASS_DONE``, [1] ``LUMA_OVERFLOW``, [2] ``DIRECTION_MISMATCH``, [3] ``VIDEO_RESET``, [4] ``FRAMING``,
+       [5] ``PASS_MISMATCH``, [6] ``CORE_RESET``
    * - 0x020
      - ``IRQ_ENABLE``
      - RW
      - 0x0000_0000
-     - [4:0] one enable for each ``EVENTS`` bit
+     - [6:0] one enable for each ``EVENTS`` bit
    * - 0x024
      - ``ID``
      - RO
@@ -395,9 +437,17 @@ Events
    * - 4
      - ``FRAMING``
      - a ``sof`` bit arrived on a word other than the first of a pass
+   * - 5
+     - ``PASS_MISMATCH``
+     - the pass numbers of the three ``sof`` words differed
+   * - 6
+     - ``CORE_RESET``
+     - the fabric side saw a reset of the core domain begin
 
 Events from the core and video domains reach ``EVENTS`` within about 8
-``fabric_clk`` cycles. Writing 1 to a bit clears it. When an event arrives in
+``fabric_clk`` cycles. ``CORE_RESET`` is set only for a core reset that
+begins while the fabric side is out of reset, so a reset of all three domains
+together leaves ``EVENTS`` clear. Writing 1 to a bit clears it. When an event arrives in
 the same cycle as a write that clears its bit, the bit stays set.
 
 Settings transfer
@@ -425,7 +475,8 @@ Resets of one domain
        readies and output valids are low. ``CONFIGURED`` is clear until a
        new set arrives.
      - The FIFO is flushed and the plane generator drops pixels up to the next
-       ``luma_sof``. The fabric side sends the whole set again.
+       ``luma_sof``. The fabric side sets ``CORE_RESET`` and sends the whole
+       set again.
    * - video
      - The plane generator and the FIFO write side are cleared. Pixels are
        dropped while in reset and up to the next ``luma_sof``.
@@ -442,11 +493,13 @@ After a core reset the core starts no pass until a set has arrived since the
 reset. Events of the core and video domains that occur while the fabric side is
 in reset are lost.
 
-An AHB transfer whose address phase falls while the fabric logic is in reset
-(including the first cycles after ``fabric_rst_n`` rises, up to the second
-edge of ``fabric_clk``) gets a two-cycle ERROR response: ``hreadyout`` low with
-``hresp`` high, then both high. It has no effect. Otherwise ``hreadyout`` is
-high during reset.
+An AHB transfer gets a two-cycle ERROR response (``hreadyout`` low with
+``hresp`` high, then both high) when the fabric logic is in reset in its
+address phase or in its data phase. That covers a transfer addressed in the
+first cycles after ``fabric_rst_n`` rises, up to the second edge of
+``fabric_clk``, and one addressed in the last cycle before the reset reaches
+the logic. Such a transfer has no effect, and a read returns no data.
+Otherwise ``hreadyout`` is high during reset.
 
 Scan
 ----

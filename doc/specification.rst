@@ -258,11 +258,23 @@ Clocks, resets and crossings
 
 Every register uses a synchronous reset from its domain's two-flop reset
 synchronizer, because the ASAP7 scan flip-flops have no asynchronous reset.
+Each synchronizer stretches the reset to at least 30 ns (32 core, 8 video or
+12 fabric cycles). The slowest receiver of a reset notice is the video side at
+3.749 ns, which samples a level through two flops within three of its cycles
+(11.2 ns), so a reset of the core seen by the video side clears the FIFO write
+pointer, and is seen back by the core, well inside the core's 30 ns. Without
+the stretch a two-cycle core reset (1.9 ns) can fall between two fabric or
+video edges, and the fabric side then never resends the settings.
+
 The crossings are the luma FIFO (Gray pointers through two-flop synchronizers,
 data words qualified by them), the settings handshake from the fabric to the
 core and the status handshake back, the event pulses (toggle synchronizers)
 and the reset notices. Each crossing is bounded to one core period by a
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+The FIFO read pointer is cleared in a core reset only once the write side is
+seen holding, so that the two pointers never disagree while the write side
+still writes. After the reset the read side finds the FIFO empty.
 
 Every register bank with an enable is clock-gated through the wrapper
 ``mme_clock_gate`` (an ASAP7 ``ICG`` cell, test enable on ``scan_en``), and

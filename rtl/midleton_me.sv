@@ -12,6 +12,7 @@ module midleton_me (
   input  logic [127:0] cur_rd_data,
   input  logic         cur_rd_sof,
   input  logic         cur_rd_bwd,
+  input  logic [3:0]   cur_rd_pass,
   output logic         cur_rd_ready,
 
   // reference-frame plane read
@@ -19,6 +20,7 @@ module midleton_me (
   input  logic [127:0] ref_rd_data,
   input  logic         ref_rd_sof,
   input  logic         ref_rd_bwd,
+  input  logic [3:0]   ref_rd_pass,
   output logic         ref_rd_ready,
 
   // plane write
@@ -31,12 +33,14 @@ module midleton_me (
   input  logic         vec_in_valid,
   input  logic [63:0]  vec_in_data,
   input  logic         vec_in_sof,
+  input  logic [3:0]   vec_in_pass,
   output logic         vec_in_ready,
 
   // vectors out
   output logic         vec_out_valid,
   output logic [63:0]  vec_out_data,
   output logic         vec_out_sof,
+  output logic [3:0]   vec_out_pass,
   input  logic         vec_out_ready,
 
   // luma
@@ -96,7 +100,7 @@ module midleton_me (
   logic         status_last_backward;
   logic [7:0]   status_loop_max;
   logic [15:0]  status_pass_count;
-  logic [4:0]   event_set;
+  logic [6:0]   event_set;
 
   logic         cfg_valid;
   logic         cfg_enable;
@@ -111,22 +115,23 @@ module midleton_me (
   logic [15:0]  core_pass_count;
   logic         core_pass_done;
   logic         core_direction_mismatch;
+  logic         core_pass_mismatch;
   logic         core_framing;
 
   // RESET SYNCHRONIZERS
-  mme_reset_sync u_core_reset (
+  mme_reset_sync #(.MIN_CYCLES(32)) u_core_reset (
     .clk      (core_clk),
     .rst_in_n (core_rst_n),
     .rst_n    (core_reset_n)
   );
 
-  mme_reset_sync u_video_reset (
+  mme_reset_sync #(.MIN_CYCLES(8)) u_video_reset (
     .clk      (vid_clk),
     .rst_in_n (vid_rst_n),
     .rst_n    (video_reset_n)
   );
 
-  mme_reset_sync u_fabric_reset (
+  mme_reset_sync #(.MIN_CYCLES(12)) u_fabric_reset (
     .clk      (fabric_clk),
     .rst_in_n (fabric_rst_n),
     .rst_n    (fabric_reset_n)
@@ -245,6 +250,7 @@ module midleton_me (
     .core_pass_count         (core_pass_count),
     .core_pass_done          (core_pass_done),
     .core_direction_mismatch (core_direction_mismatch),
+    .core_pass_mismatch      (core_pass_mismatch),
     .core_framing            (core_framing),
     .core_video_reset        (video_reset_event),
     .vid_clk                 (vid_clk),
@@ -268,19 +274,23 @@ module midleton_me (
     .cur_rd_data              (cur_rd_data),
     .cur_rd_sof               (cur_rd_sof),
     .cur_rd_bwd               (cur_rd_bwd),
+    .cur_rd_pass              (cur_rd_pass),
     .cur_rd_ready             (cur_rd_ready),
     .ref_rd_valid             (ref_rd_valid),
     .ref_rd_data              (ref_rd_data),
     .ref_rd_sof               (ref_rd_sof),
     .ref_rd_bwd               (ref_rd_bwd),
+    .ref_rd_pass              (ref_rd_pass),
     .ref_rd_ready             (ref_rd_ready),
     .vec_in_valid             (vec_in_valid),
     .vec_in_data              (vec_in_data),
     .vec_in_sof               (vec_in_sof),
+    .vec_in_pass              (vec_in_pass),
     .vec_in_ready             (vec_in_ready),
     .vec_out_valid            (vec_out_valid),
     .vec_out_data             (vec_out_data),
     .vec_out_sof              (vec_out_sof),
+    .vec_out_pass             (vec_out_pass),
     .vec_out_ready            (vec_out_ready),
     .status_pass_active       (core_pass_active),
     .status_last_backward     (core_last_backward),
@@ -288,6 +298,7 @@ module midleton_me (
     .status_pass_count        (core_pass_count),
     .event_pass_done          (core_pass_done),
     .event_direction_mismatch (core_direction_mismatch),
+    .event_pass_mismatch      (core_pass_mismatch),
     .event_framing            (core_framing)
   );
 

@@ -16,19 +16,23 @@ module mme_core #(
   input  logic [127:0] cur_rd_data,
   input  logic         cur_rd_sof,
   input  logic         cur_rd_bwd,
+  input  logic [3:0]   cur_rd_pass,
   output logic         cur_rd_ready,
   input  logic         ref_rd_valid,
   input  logic [127:0] ref_rd_data,
   input  logic         ref_rd_sof,
   input  logic         ref_rd_bwd,
+  input  logic [3:0]   ref_rd_pass,
   output logic         ref_rd_ready,
   input  logic         vec_in_valid,
   input  logic [63:0]  vec_in_data,
   input  logic         vec_in_sof,
+  input  logic [3:0]   vec_in_pass,
   output logic         vec_in_ready,
   output logic         vec_out_valid,
   output logic [63:0]  vec_out_data,
   output logic         vec_out_sof,
+  output logic [3:0]   vec_out_pass,
   input  logic         vec_out_ready,
   output logic         status_pass_active,
   output logic         status_last_backward,
@@ -36,6 +40,7 @@ module mme_core #(
   output logic [15:0]  status_pass_count,
   output logic         event_pass_done,
   output logic         event_direction_mismatch,
+  output logic         event_pass_mismatch,
   output logic         event_framing
 );
 
@@ -46,19 +51,19 @@ module mme_core #(
   logic                 cur_push;
   logic                 cur_accept_next;
   logic                 cur_head_valid;
-  logic [129:0]         cur_head;
+  logic [133:0]         cur_head;
   logic                 cur_pop;
   logic                 cur_drop;
   logic                 ref_push;
   logic                 ref_accept_next;
   logic                 ref_head_valid;
-  logic [129:0]         ref_head;
+  logic [133:0]         ref_head;
   logic                 ref_pop;
   logic                 ref_drop;
   logic                 vec_push;
   logic                 vec_accept_next;
   logic                 vec_head_valid;
-  logic [16:0]          vec_head;
+  logic [20:0]          vec_head;
   logic                 vec_pop;
   logic                 vec_drop;
 
@@ -72,6 +77,7 @@ module mme_core #(
   logic [8:0]           threshold;
   logic [15:0]          seed;
   logic                 backward;
+  logic [3:0]           pass_number;
 
   // stores
   logic                 cur_word_pop;
@@ -146,12 +152,12 @@ module mme_core #(
   logic                 record_space;
 
   // INPUT BUFFERS
-  mme_skid_buffer #(.WIDTH(130)) u_cur_buffer (
+  mme_skid_buffer #(.WIDTH(134)) u_cur_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .in_valid    (cur_rd_valid),
-    .in_data     ({cur_rd_bwd, cur_rd_sof, cur_rd_data}),
+    .in_data     ({cur_rd_pass, cur_rd_bwd, cur_rd_sof, cur_rd_data}),
     .in_ready    (cur_rd_ready),
     .in_push     (cur_push),
     .accept_next (cur_accept_next),
@@ -160,12 +166,12 @@ module mme_core #(
     .out_pop     (cur_pop)
   );
 
-  mme_skid_buffer #(.WIDTH(130)) u_ref_buffer (
+  mme_skid_buffer #(.WIDTH(134)) u_ref_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .in_valid    (ref_rd_valid),
-    .in_data     ({ref_rd_bwd, ref_rd_sof, ref_rd_data}),
+    .in_data     ({ref_rd_pass, ref_rd_bwd, ref_rd_sof, ref_rd_data}),
     .in_ready    (ref_rd_ready),
     .in_push     (ref_push),
     .accept_next (ref_accept_next),
@@ -175,12 +181,12 @@ module mme_core #(
   );
 
   // Only bits 15:0 of a field record are read.
-  mme_skid_buffer #(.WIDTH(17)) u_vec_buffer (
+  mme_skid_buffer #(.WIDTH(21)) u_vec_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .in_valid    (vec_in_valid),
-    .in_data     ({vec_in_sof, vec_in_data[15:0]}),
+    .in_data     ({vec_in_pass, vec_in_sof, vec_in_data[15:0]}),
     .in_ready    (vec_in_ready),
     .in_push     (vec_push),
     .accept_next (vec_accept_next),
@@ -218,11 +224,14 @@ module mme_core #(
     .cur_head_valid           (cur_head_valid),
     .cur_head_sof             (cur_head[128]),
     .cur_head_backward        (cur_head[129]),
+    .cur_head_pass            (cur_head[133:130]),
     .ref_head_valid           (ref_head_valid),
     .ref_head_sof             (ref_head[128]),
     .ref_head_backward        (ref_head[129]),
+    .ref_head_pass            (ref_head[133:130]),
     .vec_head_valid           (vec_head_valid),
     .vec_head_sof             (vec_head[16]),
+    .vec_head_pass            (vec_head[20:17]),
     .cur_drop                 (cur_drop),
     .ref_drop                 (ref_drop),
     .vec_drop                 (vec_drop),
@@ -235,10 +244,12 @@ module mme_core #(
     .threshold                (threshold),
     .seed                     (seed),
     .backward                 (backward),
+    .pass_number              (pass_number),
     .status_pass_active       (status_pass_active),
     .status_pass_count        (status_pass_count),
     .event_pass_done          (event_pass_done),
     .event_direction_mismatch (event_direction_mismatch),
+    .event_pass_mismatch      (event_pass_mismatch),
     .event_framing            (event_framing)
   );
 
@@ -470,6 +481,7 @@ module mme_core #(
     .width         (width),
     .height        (height),
     .backward      (backward),
+    .pass_number   (pass_number),
     .block_start   (block_start),
     .record_space  (record_space),
     .record_valid  (record_valid),
@@ -477,6 +489,7 @@ module mme_core #(
     .vec_out_valid (vec_out_valid),
     .vec_out_data  (vec_out_data),
     .vec_out_sof   (vec_out_sof),
+    .vec_out_pass  (vec_out_pass),
     .vec_out_ready (vec_out_ready),
     .pass_end      (pass_end)
   );

@@ -27,14 +27,15 @@ module mme_luma_fifo (
   logic [3:0]   rd_gray_sync;
   logic         rd_reset_seen_n;
   logic         wr_enable;
+  logic         wr_holding;
 
   logic [3:0]   rd_bin;
   logic [3:0]   rd_gray;
   logic [3:0]   rd_bin_next;
   logic [3:0]   wr_gray_sync;
   logic         wr_reset_seen_n;
+  logic         wr_holding_seen;
   logic         rd_hold;
-  logic         rd_reset_last_n;
   logic         rd_clear;
   logic         rd_pop;
 
@@ -72,6 +73,13 @@ module mme_luma_fifo (
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
+  end
+
+  // The read side clears its pointer in a core reset only once it sees this
+  // register, so the write side has stopped writing by then. It loads every
+  // cycle and needs no reset.
+  always_ff @(posedge wr_clk) begin
+    wr_holding <= wr_hold;
   end
 
   mme_sync #(.WIDTH(4)) u_rd_pointer_sync (
@@ -118,14 +126,16 @@ module mme_luma_fifo (
   assign rd_pop          = rd_valid & rd_ready;
   assign rd_bin_next     = rd_bin + 4'd1;
 
-  // The pointer is cleared from the second cycle of a core reset, so the
-  // video side sees the reset notice before the pointer jumps to 0. The
-  // register loads every cycle and needs no reset.
-  always_ff @(posedge rd_clk) begin
-    rd_reset_last_n <= rd_rst_n;
-  end
+  // The write side holds its pointer at 0 until it sees the core out of
+  // reset, so both pointers are 0 when the read side leaves the reset.
+  mme_sync #(.WIDTH(1)) u_wr_holding_sync (
+    .clk   (rd_clk),
+    .rst_n (1'b1),
+    .d     (wr_holding),
+    .q     (wr_holding_seen)
+  );
 
-  assign rd_clear = (~rd_rst_n & ~rd_reset_last_n) | ~wr_reset_seen_n;
+  assign rd_clear = (~rd_rst_n & wr_holding_seen) | ~wr_reset_seen_n;
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin

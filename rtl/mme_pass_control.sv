@@ -22,11 +22,14 @@ module mme_pass_control (
   input  logic        cur_head_valid,
   input  logic        cur_head_sof,
   input  logic        cur_head_backward,
+  input  logic [3:0]  cur_head_pass,
   input  logic        ref_head_valid,
   input  logic        ref_head_sof,
   input  logic        ref_head_backward,
+  input  logic [3:0]  ref_head_pass,
   input  logic        vec_head_valid,
   input  logic        vec_head_sof,
+  input  logic [3:0]  vec_head_pass,
   output logic        cur_drop,
   output logic        ref_drop,
   output logic        vec_drop,
@@ -39,10 +42,12 @@ module mme_pass_control (
   output logic [8:0]  threshold,
   output logic [15:0] seed,
   output logic        backward,
+  output logic [3:0]  pass_number,
   output logic        status_pass_active,
   output logic [15:0] status_pass_count,
   output logic        event_pass_done,
   output logic        event_direction_mismatch,
+  output logic        event_pass_mismatch,
   output logic        event_framing
 );
 
@@ -53,6 +58,21 @@ module mme_pass_control (
   logic        all_sof;
   logic        start;
   logic        mismatch;
+  logic        same_pass;
+  logic        skew;
+  logic        skew_ready;
+  logic        skew_ready_next;
+  logic signed [3:0] ref_offset;
+  logic signed [3:0] vec_offset;
+  logic        cur_behind;
+  logic        ref_behind;
+  logic        vec_behind;
+  logic        cur_behind_next;
+  logic        ref_behind_next;
+  logic        vec_behind_next;
+  logic        cur_skip;
+  logic        ref_skip;
+  logic        vec_skip;
   logic        cur_hold;
   logic        ref_hold;
   logic        vec_hold;
@@ -89,18 +109,50 @@ module mme_pass_control (
   // HUNTING AND START
   assign hunting = ~active & cfg_valid & cfg_enable;
   assign all_sof = cur_head_valid & cur_head_sof & ref_head_valid & ref_head_sof & vec_head_valid & vec_head_sof;
-  assign start = hunting & all_sof & (cur_head_backward == ref_head_backward);
-  assign mismatch = hunting & all_sof & (cur_head_backward != ref_head_backward);
+  assign same_pass = (cur_head_pass == ref_head_pass) & (cur_head_pass == vec_head_pass);
+  assign start = hunting & all_sof & same_pass & (cur_head_backward == ref_head_backward);
+  assign mismatch = hunting & all_sof & same_pass & (cur_head_backward != ref_head_backward);
+
+  // PASS NUMBER SKEW
+  // The offsets from cur_rd and their order take a cycle of their own, away
+  // from the start decision and the port readies. The heads cannot change
+  // while all three hold sof words and nothing is dropped, so the registered
+  // order still belongs to them in the next cycle.
+  assign ref_offset = signed'(ref_head_pass - cur_head_pass);
+  assign vec_offset = signed'(vec_head_pass - cur_head_pass);
+  assign cur_behind_next = (ref_offset > 4'sd0) | (vec_offset > 4'sd0);
+  assign ref_behind_next = (ref_offset < 4'sd0) | (ref_offset < vec_offset);
+  assign vec_behind_next = (vec_offset < 4'sd0) | (vec_offset < ref_offset);
+
+  assign skew = hunting & skew_ready;
+  assign cur_skip = skew & cur_behind;
+  assign ref_skip = skew & ref_behind;
+  assign vec_skip = skew & vec_behind;
+  assign skew_ready_next = hunting & all_sof & ~same_pass & ~skew;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skew_ready <= 1'b0;
+      cur_behind <= 1'b0;
+      ref_behind <= 1'b0;
+      vec_behind <= 1'b0;
+    end else begin
+      skew_ready <= skew_ready_next;
+      cur_behind <= cur_behind_next;
+      ref_behind <= ref_behind_next;
+      vec_behind <= vec_behind_next;
+    end
+  end
 
   // Words ahead of a sof word are dropped while hunting, and the sof words
-  // themselves when the directions differ.
-  assign cur_drop = hunting & cur_head_valid & (~cur_head_sof | mismatch);
-  assign ref_drop = hunting & ref_head_valid & (~ref_head_sof | mismatch);
-  assign vec_drop = hunting & vec_head_valid & (~vec_head_sof | mismatch);
+  // themselves when the directions differ or their pass is behind.
+  assign cur_drop = hunting & cur_head_valid & (~cur_head_sof | mismatch | cur_skip);
+  assign ref_drop = hunting & ref_head_valid & (~ref_head_sof | mismatch | ref_skip);
+  assign vec_drop = hunting & vec_head_valid & (~vec_head_sof | mismatch | vec_skip);
 
-  assign cur_hold_next = (cur_hold | (cur_push & cur_push_sof & ~active)) & ~mismatch & ~start;
-  assign ref_hold_next = (ref_hold | (ref_push & ref_push_sof & ~active)) & ~mismatch & ~start;
-  assign vec_hold_next = (vec_hold | (vec_push & vec_push_sof & ~active)) & ~mismatch & ~start;
+  assign cur_hold_next = (cur_hold | (cur_push & cur_push_sof & ~active)) & ~mismatch & ~start & ~cur_skip;
+  assign ref_hold_next = (ref_hold | (ref_push & ref_push_sof & ~active)) & ~mismatch & ~start & ~ref_skip;
+  assign vec_hold_next = (vec_hold | (vec_push & vec_push_sof & ~active)) & ~mismatch & ~start & ~vec_skip;
 
   assign active_next = start | (active & ~pass_end);
   assign hunting_next = ~active_next & cfg_valid & cfg_enable;
@@ -139,6 +191,7 @@ module mme_pass_control (
       threshold <= '0;
       seed <= '0;
       backward <= 1'b0;
+      pass_number <= '0;
     end else begin
       width <= cfg_width;
       height <= cfg_height;
@@ -146,6 +199,7 @@ module mme_pass_control (
       threshold <= cfg_threshold;
       seed <= cfg_seed;
       backward <= cur_head_backward;
+      pass_number <= cur_head_pass;
     end
   end
 
@@ -267,10 +321,12 @@ module mme_pass_control (
     if (!rst_n) begin
       event_pass_done <= 1'b0;
       event_direction_mismatch <= 1'b0;
+      event_pass_mismatch <= 1'b0;
       event_framing <= 1'b0;
     end else begin
       event_pass_done <= active & pass_end;
       event_direction_mismatch <= mismatch;
+      event_pass_mismatch <= skew;
       event_framing <= active & ((cur_push & cur_push_sof) | (ref_push & ref_push_sof) | (vec_push & vec_push_sof));
     end
   end

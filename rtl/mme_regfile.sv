@@ -33,7 +33,7 @@ module mme_regfile #(
   input  logic        status_last_backward,
   input  logic [7:0]  status_loop_max,
   input  logic [15:0] status_pass_count,
-  input  logic [4:0]  event_set
+  input  logic [6:0]  event_set
 );
 
   localparam logic [9:0] AddrCtrl      = 10'h000;
@@ -53,6 +53,7 @@ module mme_regfile #(
   logic [9:0]  data_addr;
   logic        error_first;
   logic        error_second;
+  logic        data_error;
 
   logic        write;
   logic        write_ctrl;
@@ -73,8 +74,8 @@ module mme_regfile #(
   logic [7:0]  frame_height;
   logic [23:0] penalty_lo;
   logic [23:0] penalty_hi;
-  logic [4:0]  events;
-  logic [4:0]  irq_enable;
+  logic [6:0]  events;
+  logic [6:0]  irq_enable;
   logic [31:0] read_data;
 
   logic        frame_size_clk;
@@ -103,13 +104,19 @@ module mme_regfile #(
   // These two flops must answer while the logic is in reset, so they have no
   // reset. Both load every cycle from the bus and the synchronized reset, so
   // they are defined one and two cycles after those are.
+  // A transfer addressed in the last cycle before the reset has its data
+  // phase in the first reset cycle, the only reset cycle in which data_phase
+  // can be set. That cycle gives the first error cycle straight from the two
+  // flops, and error_second gives the second.
+  assign data_error = data_phase & ~rst_n;
+
   always_ff @(posedge clk) begin
     error_first  <= transfer & ~rst_n;
-    error_second <= error_first;
+    error_second <= error_first | data_error;
   end
 
-  assign ahb_hreadyout = ~error_first;
-  assign ahb_hresp     = error_first | error_second;
+  assign ahb_hreadyout = ~error_first & ~data_error;
+  assign ahb_hresp     = error_first | error_second | data_error;
 
   // WRITE DECODE
   assign write            = data_phase & data_write;
@@ -163,9 +170,9 @@ module mme_regfile #(
         set_threshold <= ahb_hwdata[8:0];
       end
       if (write_irq_enable) begin
-        irq_enable <= ahb_hwdata[4:0];
+        irq_enable <= ahb_hwdata[6:0];
       end
-      events  <= (events & ~(write_events ? ahb_hwdata[4:0] : 5'd0)) | event_set;
+      events  <= (events & ~(write_events ? ahb_hwdata[6:0] : 7'd0)) | event_set;
       ahb_irq <= |(events & irq_enable);
     end
   end
@@ -250,13 +257,13 @@ module mme_regfile #(
       AddrSeed:      read_data = {16'd0, set_seed};
       AddrStatus:    read_data = {status_pass_count, status_loop_max, 5'd0, status_last_backward,
                                   status_pass_active, status_configured};
-      AddrEvents:    read_data = {27'd0, events};
-      AddrIrqEnable: read_data = {27'd0, irq_enable};
+      AddrEvents:    read_data = {25'd0, events};
+      AddrIrqEnable: read_data = {25'd0, irq_enable};
       AddrId:        read_data = {16'h4D4D, 8'h01, 8'(LANES)};
       default:       read_data = '0;
     endcase
   end
 
-  assign ahb_hrdata = (data_phase & ~data_write) ? read_data : '0;
+  assign ahb_hrdata = (data_phase & ~data_write & rst_n) ? read_data : '0;
 
 endmodule

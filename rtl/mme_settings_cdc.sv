@@ -17,7 +17,7 @@ module mme_settings_cdc (
   output logic        status_last_backward,
   output logic [7:0]  status_loop_max,
   output logic [15:0] status_pass_count,
-  output logic [4:0]  event_set,         // EVENTS bit order
+  output logic [6:0]  event_set,         // EVENTS bit order
 
   // core side
   input  logic        core_clk,
@@ -35,6 +35,7 @@ module mme_settings_cdc (
   input  logic [15:0] core_pass_count,
   input  logic        core_pass_done,
   input  logic        core_direction_mismatch,
+  input  logic        core_pass_mismatch,
   input  logic        core_framing,
   input  logic        core_video_reset,
 
@@ -48,6 +49,7 @@ module mme_settings_cdc (
   localparam int StatusWidth = 27;
 
   logic                   core_up;
+  logic                   core_up_last;
   logic                   video_up;
 
   logic                   set_pending;
@@ -286,5 +288,28 @@ module mme_settings_cdc (
     .dst_source_up (core_up),
     .dst_pulse     (event_set[4])
   );
+
+  mme_toggle_sync #(.HOLD_CYCLES(8)) u_pass_mismatch_event (
+    .src_clk       (core_clk),
+    .src_rst_n     (core_rst_n),
+    .src_pulse     (core_pass_mismatch),
+    .dst_clk       (fabric_clk),
+    .dst_source_up (core_up),
+    .dst_pulse     (event_set[5])
+  );
+
+  // CORE RESET EVENT
+  // The last value resets to the "down" value, so a core reset that is
+  // already under way when the fabric side leaves its own reset is not
+  // reported.
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      core_up_last <= 1'b0;
+    end else begin
+      core_up_last <= core_up;
+    end
+  end
+
+  assign event_set[6] = core_up_last & ~core_up;
 
 endmodule

@@ -7,6 +7,7 @@ module mme_vector_output (
   input  logic [8:0]  width,
   input  logic [7:0]  height,
   input  logic        backward,
+  input  logic [3:0]  pass_number,
   input  logic        block_start,      // reserves an entry for the block
   output logic        record_space,
   input  logic        record_valid,
@@ -14,6 +15,7 @@ module mme_vector_output (
   output logic        vec_out_valid,
   output logic [63:0] vec_out_data,
   output logic        vec_out_sof,
+  output logic [3:0]  vec_out_pass,
   input  logic        vec_out_ready,
   output logic        pass_end
 );
@@ -115,10 +117,12 @@ module mme_vector_output (
     if (!rst_n) begin
       vec_out_data <= '0;
       vec_out_sof <= 1'b0;
+      vec_out_pass <= '0;
       out_last <= 1'b0;
     end else begin
       vec_out_data <= {8'd0, head_by, 7'd0, head_bx, 3'd0, head_class, backward, head[24:0]};
       vec_out_sof <= head[45];
+      vec_out_pass <= pass_number;
       out_last <= head[46];
     end
   end

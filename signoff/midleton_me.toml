@@ -58,18 +58,25 @@ reason = "the forward field uses only the vector of each record (bits 15:0)"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_luma_fifo.rd_gray", "u_luma_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes at a time"
+gated_by = ["u_core_reset.stage2", "u_video_reset.stage2"]
+reason = "Gray-coded FIFO pointers, one bit changes at a time; the synchronizers are cleared by the receiving domain's synchronous reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_settings.set_request", "u_settings.set_ack", "u_settings.status_request", "u_settings.status_ack"]
-reason = "four-phase handshake levels of the settings and status transfers"
+gated_by = ["u_core_reset.stage2", "u_fabric_reset.stage2"]
+reason = "four-phase handshake levels of the settings and status transfers; the synchronizers are cleared by the receiving domain's synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_luma_fifo.wr_holding"]
+reason = "write side of the FIFO holding, a level that the read side waits for before it clears its pointer in a core reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_settings.u_direction_event.toggle", "u_settings.u_framing_event.toggle",
         "u_settings.u_luma_overflow_event.toggle", "u_settings.u_pass_done_event.toggle",
-        "u_settings.u_video_reset_event.toggle"]
+        "u_settings.u_video_reset_event.toggle", "u_settings.u_pass_mismatch_event.toggle"]
 reason = "event toggles, spaced so that each change is seen before the next"
 
 [[crossing]]
@@ -77,6 +84,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_core_reset.stage1"]
+gated_by = ["u_core_reset.elapsed", "u_core_reset.stage2"]
 reason = "asynchronous reset input into the core domain's reset synchronizer"
 
 [[crossing]]
@@ -84,6 +92,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["vid_rst_n"]
 to = ["u_video_reset.stage1"]
+gated_by = ["u_video_reset.elapsed", "u_video_reset.stage2"]
 reason = "asynchronous reset input into the video domain's reset synchronizer"
 
 [[crossing]]
@@ -91,6 +100,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["fabric_rst_n"]
 to = ["u_fabric_reset.stage1"]
+gated_by = ["u_fabric_reset.elapsed", "u_fabric_reset.stage2"]
 reason = "asynchronous reset input into the fabric domain's reset synchronizer"
 
 [[crossing]]

@@ -10,11 +10,13 @@ module xcheck_tb;
   logic cur_rd_valid;
   logic cur_rd_sof;
   logic cur_rd_bwd;
+  logic [3:0] cur_rd_pass;
   logic [127:0] cur_rd_data;
   logic cur_rd_ready;
   logic ref_rd_valid;
   logic ref_rd_sof;
   logic ref_rd_bwd;
+  logic [3:0] ref_rd_pass;
   logic [127:0] ref_rd_data;
   logic ref_rd_ready;
   logic plane_wr_valid;
@@ -23,10 +25,12 @@ module xcheck_tb;
   logic plane_wr_ready;
   logic vec_in_valid;
   logic vec_in_sof;
+  logic [3:0] vec_in_pass;
   logic [63:0] vec_in_data;
   logic vec_in_ready;
   logic vec_out_valid;
   logic vec_out_sof;
+  logic [3:0] vec_out_pass;
   logic [63:0] vec_out_data;
   logic vec_out_ready;
   logic luma_valid;
@@ -58,11 +62,13 @@ module xcheck_tb;
     .cur_rd_valid   (cur_rd_valid),
     .cur_rd_sof     (cur_rd_sof),
     .cur_rd_bwd     (cur_rd_bwd),
+    .cur_rd_pass    (cur_rd_pass),
     .cur_rd_data    (cur_rd_data),
     .cur_rd_ready   (cur_rd_ready),
     .ref_rd_valid   (ref_rd_valid),
     .ref_rd_sof     (ref_rd_sof),
     .ref_rd_bwd     (ref_rd_bwd),
+    .ref_rd_pass    (ref_rd_pass),
     .ref_rd_data    (ref_rd_data),
     .ref_rd_ready   (ref_rd_ready),
     .plane_wr_valid (plane_wr_valid),
@@ -71,10 +77,12 @@ module xcheck_tb;
     .plane_wr_ready (plane_wr_ready),
     .vec_in_valid   (vec_in_valid),
     .vec_in_sof     (vec_in_sof),
+    .vec_in_pass    (vec_in_pass),
     .vec_in_data    (vec_in_data),
     .vec_in_ready   (vec_in_ready),
     .vec_out_valid  (vec_out_valid),
     .vec_out_sof    (vec_out_sof),
+    .vec_out_pass   (vec_out_pass),
     .vec_out_data   (vec_out_data),
     .vec_out_ready  (vec_out_ready),
     .luma_valid     (luma_valid),
@@ -146,14 +154,17 @@ module xcheck_tb;
     cur_rd_valid = pick("cur_rd_valid", 0);
     cur_rd_sof = pick("cur_rd_sof", 0);
     cur_rd_bwd = pick("cur_rd_bwd", 0);
+    cur_rd_pass = '0;
     cur_rd_data = '0;
     ref_rd_valid = pick("ref_rd_valid", 0);
     ref_rd_sof = pick("ref_rd_sof", 0);
     ref_rd_bwd = pick("ref_rd_bwd", 0);
+    ref_rd_pass = '0;
     ref_rd_data = '0;
     plane_wr_ready = pick("plane_wr_ready", 1);
     vec_in_valid = pick("vec_in_valid", 0);
     vec_in_sof = pick("vec_in_sof", 0);
+    vec_in_pass = '0;
     vec_in_data = '0;
     vec_out_ready = pick("vec_out_ready", 1);
     luma_valid = pick("luma_valid", 0);
@@ -203,6 +214,7 @@ module xcheck_tb;
       note("plane_wr_sof", plane_wr_sof);
       note("vec_out_valid", vec_out_valid);
       note("vec_out_sof", vec_out_sof);
+      note("vec_out_pass", ^vec_out_pass);
     end
   end
 
