@@ -33,6 +33,9 @@ module midleton_me_tb;
   localparam int EVENT_DIRECTION_MISMATCH = 2;
   localparam int EVENT_VIDEO_RESET = 3;
   localparam int EVENT_FRAMING = 4;
+  localparam int EVENT_PASS_MISMATCH = 5;
+  localparam int EVENT_CORE_RESET = 6;
+  localparam logic [31:0] EVENTS_ALL = 32'h7F;
 
   // stream and random-source numbers
   localparam int CUR = 0;
@@ -58,11 +61,13 @@ module midleton_me_tb;
   logic cur_rd_valid;
   logic cur_rd_sof;
   logic cur_rd_bwd;
+  logic [3:0] cur_rd_pass;
   logic [127:0] cur_rd_data;
   logic cur_rd_ready;
   logic ref_rd_valid;
   logic ref_rd_sof;
   logic ref_rd_bwd;
+  logic [3:0] ref_rd_pass;
   logic [127:0] ref_rd_data;
   logic ref_rd_ready;
   logic plane_wr_valid;
@@ -71,10 +76,12 @@ module midleton_me_tb;
   logic plane_wr_ready;
   logic vec_in_valid;
   logic vec_in_sof;
+  logic [3:0] vec_in_pass;
   logic [63:0] vec_in_data;
   logic vec_in_ready;
   logic vec_out_valid;
   logic vec_out_sof;
+  logic [3:0] vec_out_pass;
   logic [63:0] vec_out_data;
   logic vec_out_ready;
   logic luma_valid;
@@ -106,11 +113,13 @@ module midleton_me_tb;
     .cur_rd_valid   (cur_rd_valid),
     .cur_rd_sof     (cur_rd_sof),
     .cur_rd_bwd     (cur_rd_bwd),
+    .cur_rd_pass    (cur_rd_pass),
     .cur_rd_data    (cur_rd_data),
     .cur_rd_ready   (cur_rd_ready),
     .ref_rd_valid   (ref_rd_valid),
     .ref_rd_sof     (ref_rd_sof),
     .ref_rd_bwd     (ref_rd_bwd),
+    .ref_rd_pass    (ref_rd_pass),
     .ref_rd_data    (ref_rd_data),
     .ref_rd_ready   (ref_rd_ready),
     .plane_wr_valid (plane_wr_valid),
@@ -119,10 +128,12 @@ module midleton_me_tb;
     .plane_wr_ready (plane_wr_ready),
     .vec_in_valid   (vec_in_valid),
     .vec_in_sof     (vec_in_sof),
+    .vec_in_pass    (vec_in_pass),
     .vec_in_data    (vec_in_data),
     .vec_in_ready   (vec_in_ready),
     .vec_out_valid  (vec_out_valid),
     .vec_out_sof    (vec_out_sof),
+    .vec_out_pass   (vec_out_pass),
     .vec_out_data   (vec_out_data),
     .vec_out_ready  (vec_out_ready),
     .luma_valid     (luma_valid),
@@ -295,7 +306,22 @@ module midleton_me_tb;
   bit core_powered = 0;                     // the port has been high once
   bit fabric_powered = 0;
 
+  // A reset that an edge caught holds the logic for 32 core or 12 fabric
+  // cycles from the second edge, so the ports show it from the third edge
+  // after the fall through the 34th or 14th, however short the pulse.
+  localparam int CORE_STRETCH_LAST = 34;
+  localparam int FABRIC_STRETCH_LAST = 14;
+  int core_fall_edges = 1000000;            // edges since an edge first caught the port low
+  int fabric_fall_edges = 1000000;
+  bit core_fall_armed = 0;                  // that reset came after power-up
+  bit fabric_fall_armed = 0;
+
   always @(posedge core_clk) begin
+    if (!core_rst_n && core_low_edges == 0) begin
+      core_fall_edges = 0;
+      core_fall_armed = core_powered;
+    end
+    if (core_fall_edges < 1000000) core_fall_edges = core_fall_edges + 1;
     if (!core_rst_n) begin
       core_low_edges = core_low_edges + 1;
       core_high_edges = 0;
@@ -307,6 +333,11 @@ module midleton_me_tb;
   end
 
   always @(posedge fabric_clk) begin
+    if (!fabric_rst_n && fabric_low_edges == 0) begin
+      fabric_fall_edges = 0;
+      fabric_fall_armed = fabric_powered;
+    end
+    if (fabric_fall_edges < 1000000) fabric_fall_edges = fabric_fall_edges + 1;
     if (!fabric_rst_n) begin
       fabric_low_edges = fabric_low_edges + 1;
       fabric_high_edges = 0;
@@ -330,11 +361,13 @@ module midleton_me_tb;
   // At power-up the registers start unknown, so the window opens two edges
   // later, once the synchronous reset has acted.
   function automatic bit core_held();
-    return (!core_rst_n && core_low_edges >= (core_powered ? 3 : 5)) || (core_rst_n && core_high_edges <= 2);
+    return (!core_rst_n && core_low_edges >= (core_powered ? 3 : 5)) || (core_rst_n && core_high_edges <= 2) ||
+           (core_fall_armed && core_fall_edges >= 3 && core_fall_edges <= CORE_STRETCH_LAST);
   endfunction
 
   function automatic bit fabric_held();
-    return (!fabric_rst_n && fabric_low_edges >= (fabric_powered ? 3 : 5)) || (fabric_rst_n && fabric_high_edges <= 2);
+    return (!fabric_rst_n && fabric_low_edges >= (fabric_powered ? 3 : 5)) || (fabric_rst_n && fabric_high_edges <= 2) ||
+           (fabric_fall_armed && fabric_fall_edges >= 3 && fabric_fall_edges <= FABRIC_STRETCH_LAST);
   endfunction
 
   // out of reset long enough that every output must be defined
@@ -539,11 +572,16 @@ module midleton_me_tb;
 
   // STREAM SCHEDULE
   // Every input stream walks the same list of entries on its own. An entry is
-  // a pass, a lone sof word or words without sof.
+  // a pass, a lone sof word or words without sof. Each entry with sof words
+  // takes the next pass number, modulo 16, unless a test gives each stream
+  // its own or leaves a stream out.
   int entry_count = 0;
   int entry_kind [MAX_ENTRIES];
   int entry_pass [MAX_ENTRIES];
   int entry_junk [MAX_ENTRIES];
+  logic [3:0] entry_number [MAX_ENTRIES][3];
+  bit entry_streams [MAX_ENTRIES][3];
+  logic [3:0] next_number = 4'd0;
   bit entry_bwd_given [MAX_ENTRIES];
   bit entry_bwd [MAX_ENTRIES][2];
   int entry_stray [MAX_ENTRIES][3];
@@ -552,7 +590,9 @@ module midleton_me_tb;
   // records expected on vec_out, one row for each pass entry
   int out_count = 0;
   int out_pass [MAX_ENTRIES];
+  logic [3:0] out_number [MAX_ENTRIES];
   bit out_may_abort [MAX_ENTRIES];
+  bit out_skipped [MAX_ENTRIES];            // the pass must not run
   longint out_first_cycle [MAX_ENTRIES];
   longint out_last_cycle [MAX_ENTRIES];
   int out_received [MAX_ENTRIES];
@@ -570,11 +610,18 @@ module midleton_me_tb;
     entry_bwd_given[entry_count] = 0;
     entry_bwd[entry_count][0] = 0;
     entry_bwd[entry_count][1] = 0;
-    for (int s = 0; s < 3; s++) entry_stray[entry_count][s] = -1;
+    for (int s = 0; s < 3; s++) begin
+      entry_stray[entry_count][s] = -1;
+      entry_number[entry_count][s] = next_number;
+      entry_streams[entry_count][s] = 1;
+    end
+    if (kind != KIND_JUNK) next_number++;
     entry_after[entry_count] = out_count - 1;
     if (kind == KIND_PASS) begin
       out_pass[out_count] = pass;
+      out_number[out_count] = entry_number[entry_count][CUR];
       out_may_abort[out_count] = 0;
+      out_skipped[out_count] = 0;
       out_first_cycle[out_count] = 0;
       out_last_cycle[out_count] = 0;
       out_received[out_count] = 0;
@@ -585,6 +632,19 @@ module midleton_me_tb;
 
   function automatic void add_pass(int pass);
     add_entry(KIND_PASS, pass, 0);
+  endfunction
+
+  // the last entry carries this number instead
+  function automatic void number_last(logic [3:0] number);
+    int entry;
+    entry = entry_count - 1;
+    for (int s = 0; s < 3; s++) entry_number[entry][s] = number;
+    if (entry_kind[entry] == KIND_PASS) out_number[out_count - 1] = entry_number[entry][CUR];
+    next_number = number + 4'd1;
+  endfunction
+
+  function automatic void only_stream(int stream);
+    for (int s = 0; s < 3; s++) entry_streams[entry_count - 1][s] = s == stream;
   endfunction
 
   function automatic int entry_length(int entry, int stream);
@@ -606,6 +666,7 @@ module midleton_me_tb;
   logic [127:0] in_data [3];
   bit in_sof [3];
   bit in_bwd [3];
+  logic [3:0] in_number [3];
   int in_entry [3];
   int in_word [3];
   int in_wait [3];
@@ -620,7 +681,7 @@ module midleton_me_tb;
   int early_pass [3];                       // a word taken before this pass entry ended
   longint early_cycle [3];
   bit idle_noise = 0;                       // random sideband and data while valid is low
-  bit bwd_noise = 0;                        // random bwd on words without sof
+  bit bwd_noise = 0;                        // random bwd and pass number on words without sof
   bit field_noise = 0;                      // random record bits 63:16 on vec_in
 
   function automatic bit stream_ready(int stream);
@@ -645,6 +706,7 @@ module midleton_me_tb;
     pass = entry_pass[entry];
     in_sof[stream] = 0;
     in_bwd[stream] = bwd_noise ? random_word(stream) % 2 : pass_direction(entry, stream);
+    in_number[stream] = bwd_noise ? random_word(stream) % 16 : entry_number[entry][stream];
     if (entry_kind[entry] == KIND_JUNK || index < entry_junk[entry] && entry_kind[entry] == KIND_PASS) begin
       in_data[stream] = random_plane(stream);
     end else begin
@@ -658,6 +720,7 @@ module midleton_me_tb;
       if (word == 0) begin
         in_sof[stream] = 1;
         in_bwd[stream] = pass_direction(entry, stream);
+        in_number[stream] = entry_number[entry][stream];
       end
       if (word != 0 && word == entry_stray[entry][stream]) in_sof[stream] = 1;
     end
@@ -696,6 +759,9 @@ module midleton_me_tb;
           in_word[s] = 0;
         end
       end
+      if (!in_valid[s] && in_word[s] == 0 && !in_hold[s]) begin
+        while (in_entry[s] < entry_count && !entry_streams[in_entry[s]][s]) in_entry[s]++;
+      end
       if (!in_valid[s] && in_entry[s] < entry_count && !in_hold[s]) begin
         if (!in_gap_done[s]) begin
           in_wait[s] = gap_before(s);
@@ -708,6 +774,7 @@ module midleton_me_tb;
         in_data[s] = random_plane(s);
         in_sof[s] = random_word(s) % 2;
         in_bwd[s] = random_word(s) % 2;
+        in_number[s] = random_word(s) % 16;
       end
     end
   end
@@ -744,13 +811,16 @@ module midleton_me_tb;
     cur_rd_data = in_data[CUR];
     cur_rd_sof = in_sof[CUR];
     cur_rd_bwd = in_bwd[CUR];
+    cur_rd_pass = in_number[CUR];
     ref_rd_valid = in_valid[REF];
     ref_rd_data = in_data[REF];
     ref_rd_sof = in_sof[REF];
     ref_rd_bwd = in_bwd[REF];
+    ref_rd_pass = in_number[REF];
     vec_in_valid = in_valid[VEC_IN];
     vec_in_data = in_data[VEC_IN][63:0];
     vec_in_sof = in_sof[VEC_IN];
+    vec_in_pass = in_number[VEC_IN];
     vec_out_ready = vec_out_take;
     plane_wr_ready = plane_take;
     vec_out_seen = vec_out_valid === 1'b1;
@@ -769,7 +839,7 @@ module midleton_me_tb;
                      record[47:41], record[63:56]);
   endfunction
 
-  task automatic take_record(logic [63:0] record, logic sof);
+  task automatic take_record(logic [63:0] record, logic sof, logic [3:0] number);
     logic [63:0] expected;
     int pass;
     if (sof === 1'b1 && out_index != 0 && out_entry < out_count && out_may_abort[out_entry]) begin
@@ -777,6 +847,11 @@ module midleton_me_tb;
       for (int s = 0; s < 3; s++) if (early_pass[s] == out_entry) early_pass[s] = -1;
       out_entry++;
       out_index = 0;
+    end
+    while (out_index == 0 && out_entry < out_count && out_skipped[out_entry]) begin
+      $display("pass entry %0d (number %0d) skipped", out_entry, out_number[out_entry]);
+      for (int s = 0; s < 3; s++) if (early_pass[s] == out_entry) early_pass[s] = -1;
+      out_entry++;
     end
     if (out_entry >= out_count) begin
       fail($sformatf("record beyond the %0d expected passes: %s", out_count, record_text(record)));
@@ -786,6 +861,10 @@ module midleton_me_tb;
     expected = expected_mem[pass * MAX_BLOCKS + out_index][63:0];
     if (sof !== (out_index == 0)) begin
       fail($sformatf("vec_out_sof %b on record %0d of pass entry %0d", sof, out_index, out_entry));
+    end
+    if (number !== out_number[out_entry]) begin
+      fail($sformatf("vec_out_pass %0d on record %0d of pass entry %0d, expected %0d", number, out_index, out_entry,
+                     out_number[out_entry]));
     end
     if (record !== expected) begin
       fail($sformatf("pass entry %0d (pass %0d) record %0d:\n    expected %016h %s\n    got      %016h %s",
@@ -817,7 +896,7 @@ module midleton_me_tb;
   // Once valid, a word stays with its data until it is taken. A core reset
   // may drop it, and so may a video reset on plane_wr, whose FIFO is flushed.
   bit vec_out_pending = 0;
-  logic [64:0] vec_out_last;
+  logic [68:0] vec_out_last;
   bit plane_pending = 0;
   logic [128:0] plane_last;
   int video_excuse = 0;
@@ -832,18 +911,18 @@ module midleton_me_tb;
 
     if (vec_out_pending && !core_held() && core_rst_n && core_high_edges > 2) begin
       if (vec_out_valid !== 1'b1) fail("vec_out_valid fell before its word was taken");
-      else if ({vec_out_sof, vec_out_data} !== vec_out_last) fail("vec_out word changed before it was taken");
+      else if ({vec_out_pass, vec_out_sof, vec_out_data} !== vec_out_last) fail("vec_out word changed before it was taken");
     end
-    if (plane_pending && core_rst_n && core_high_edges > 2 && video_excuse == 0) begin
+    if (plane_pending && !core_held() && core_rst_n && core_high_edges > 2 && video_excuse == 0) begin
       if (plane_wr_valid !== 1'b1) fail("plane_wr_valid fell before its word was taken");
       else if ({plane_wr_sof, plane_wr_data} !== plane_last) fail("plane_wr word changed before it was taken");
     end
     vec_out_pending = vec_out_valid === 1'b1 && vec_out_ready !== 1'b1;
-    vec_out_last = {vec_out_sof, vec_out_data};
+    vec_out_last = {vec_out_pass, vec_out_sof, vec_out_data};
     plane_pending = plane_wr_valid === 1'b1 && plane_wr_ready !== 1'b1;
     plane_last = {plane_wr_sof, plane_wr_data};
 
-    if (vec_out_valid === 1'b1 && vec_out_ready === 1'b1) take_record(vec_out_data, vec_out_sof);
+    if (vec_out_valid === 1'b1 && vec_out_ready === 1'b1) take_record(vec_out_data, vec_out_sof, vec_out_pass);
     if (plane_wr_valid === 1'b1 && plane_wr_ready === 1'b1) take_plane_word(plane_wr_data, plane_wr_sof);
     end
   end
@@ -874,7 +953,7 @@ module midleton_me_tb;
     end else if (core_settled()) begin
       if ($isunknown({cur_rd_ready, ref_rd_ready, vec_in_ready, vec_out_valid, plane_wr_valid}))
         fail("a core control output is unknown");
-      if (vec_out_valid === 1'b1 && $isunknown(vec_out_sof)) fail("vec_out_sof is unknown");
+      if (vec_out_valid === 1'b1 && $isunknown({vec_out_sof, vec_out_pass})) fail("vec_out_sof or vec_out_pass is unknown");
       if (plane_wr_valid === 1'b1 && $isunknown(plane_wr_sof)) fail("plane_wr_sof is unknown");
     end
   end
@@ -885,7 +964,8 @@ module midleton_me_tb;
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail($sformatf("hreadyout %b hresp %b while the fabric side is idle in reset", ahb_hreadyout, ahb_hresp));
     end
-    if (!fabric_rst_n && fabric_low_edges >= (fabric_powered ? 4 : 5) && ahb_irq !== 1'b0)
+    if ((!fabric_rst_n && fabric_low_edges >= (fabric_powered ? 4 : 5) ||
+         fabric_fall_armed && fabric_fall_edges >= 4 && fabric_fall_edges <= FABRIC_STRETCH_LAST) && ahb_irq !== 1'b0)
       fail("ahb_irq is not low while the fabric side is in reset");
     if (fabric_settled() && $isunknown({ahb_hreadyout, ahb_hresp, ahb_irq}))
       fail("an AHB control output is unknown");
@@ -1308,12 +1388,11 @@ module midleton_me_tb;
   endtask
 
   task automatic clear_events();
-    ahb_write(EVENTS, 32'h1F);
+    ahb_write(EVENTS, EVENTS_ALL);
   endtask
 
   // RESET TASKS
-  // Each port falls and rises between edges and stays low for 40 ns, more than
-  // the 32 ns that every other domain needs to see it.
+  // The port falls and rises between edges and stays low for 40 ns.
   task automatic pulse_core_reset();
     @(posedge core_clk);
     #(core_period * 0.4);
@@ -1337,7 +1416,7 @@ module midleton_me_tb;
     end
     wait_passes(done_before + repeats * case_passes, (repeats * case_passes) * pass_limit());
     check_status_after(done_before + repeats * case_passes, case_bwd[case_passes - 1], name);
-    expect_reg(EVENTS, 32'h1F, 32'h01, {name, ": EVENTS after the passes"});
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h01, {name, ": EVENTS after the passes"});
   endtask
 
   function automatic void set_stream_gaps(int percent, int longest);
@@ -1368,7 +1447,7 @@ module midleton_me_tb;
     $display("STATUS.LOOP_MAX %0d", status[15:8]);
     if (status[15:8] > 16) fail($sformatf("STATUS.LOOP_MAX %0d, more than 16", status[15:8]));
     drain_luma();
-    expect_reg(EVENTS, 32'h1F, 32'h01, "workload: EVENTS at the end");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h01, "workload: EVENTS at the end");
   endtask
 
   task automatic test_case_run(string name);
@@ -1403,7 +1482,7 @@ module midleton_me_tb;
     add_pass(0);
     wait_passes(4, 4 * pass_limit());
     check_status_after(4, 0, "edges");
-    expect_reg(EVENTS, 32'h1F, 32'h01, "edges: EVENTS");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h01, "edges: EVENTS");
     run_case("narrow", 1);
   endtask
 
@@ -1520,6 +1599,8 @@ module midleton_me_tb;
     wait_passes(5, 2 * pass_limit());
     drain_luma();
     test_broad_cut();
+    test_slipped_streams();
+    test_short_core_reset();
   endtask
 
   // A frame wider than 256 blocks refills reference slots from its third
@@ -1555,13 +1636,119 @@ module midleton_me_tb;
     expect_reg(STATUS, 32'hFFFF_0003, 32'h0000_0001, "STATUS after the cut pass");
   endtask
 
+  // STREAMS APART AFTER A CORE RESET
+  // The streams that are not held deliver the sof word of pass N before the
+  // reset, and every driver then goes on from where it was. The core sees
+  // some streams at pass N and the others at N + 1, and must skip N.
+  task automatic slip_across_reset(bit hold_cur, bit hold_ref, bit hold_vec_in, string what);
+    bit held [3];
+    int taken [3];
+    int skipped_row;
+    int done_before;
+    bit waiting;
+    longint limit;
+    held = '{hold_cur, hold_ref, hold_vec_in};
+    clear_events();
+    for (int s = 0; s < 3; s++) begin
+      in_hold[s] = held[s];
+      taken[s] = in_transfers[s];
+    end
+    done_before = passes_done;
+    add_pass(0);
+    skipped_row = out_count - 1;
+    add_pass(1);
+    limit = core_cycle + 5000;
+    do begin
+      @(posedge core_clk);
+      waiting = 0;
+      for (int s = 0; s < 3; s++) if (!held[s] && in_transfers[s] == taken[s]) waiting = 1;
+    end while (waiting && core_cycle < limit);
+    if (waiting) fail($sformatf("%s: a sof word of pass %0d was not taken", what, out_number[skipped_row]));
+    core_cycles(20);
+    for (int s = 0; s < 3; s++) begin
+      if (held[s] && in_transfers[s] != taken[s]) fail($sformatf("%s: held stream %0d took a word", what, s));
+    end
+    out_skipped[skipped_row] = 1;
+    pulse_core_reset();
+    for (int s = 0; s < 3; s++) in_hold[s] = 0;
+    wait_passes(done_before + 1, 3 * pass_limit());
+    fabric_cycles(20);
+    expect_reg(EVENTS, 32'hFFFF_FFFF, (32'h1 << EVENT_PASS_DONE) | (32'h1 << EVENT_PASS_MISMATCH) |
+               (32'h1 << EVENT_CORE_RESET), {what, ": EVENTS"});
+  endtask
+
+  task automatic test_slipped_streams();
+    load_case("edges");
+    check_id();
+    configure(1);
+    slip_across_reset(0, 1, 1, "ref_rd and vec_in behind");
+    slip_across_reset(1, 1, 0, "vec_in ahead");
+    slip_across_reset(1, 0, 1, "ref_rd ahead");
+  endtask
+
+  // pixels before the next sof pixel, from the one the driver sends next
+  function automatic int pixels_to_sof();
+    int pos;
+    int count;
+    pos = luma_pos;
+    count = 0;
+    while (!luma_mem[pos][10] && count < luma_count) begin
+      count++;
+      pos++;
+      if (pos >= luma_count) pos = luma_first_sof;
+    end
+    return count;
+  endfunction
+
+  // SHORT CORE RESET
+  // A pulse that one edge catches must reach every domain, with no register
+  // write after it: the settings come back and the plane frame is cut.
+  task automatic test_short_core_reset();
+    int row;
+    int frame;
+    int done_before;
+    fabric_cycles(40);
+    clear_events();
+    start_luma(0);
+    add_pass(0);
+    row = out_count - 1;
+    add_pass(1);
+    wait_records(row, blocks / 3);
+
+    // a word of the frame out and its end well away
+    while (!(luma_frame_of[luma_pos] >= 0 && luma_pos >= luma_frame_start[luma_frame_of[luma_pos]] + 70 &&
+             pixels_to_sof() >= 40)) @(posedge vid_clk);
+    frame = luma_frame_next();
+    plane_cut_until(frame + 1);
+    out_may_abort[row] = 1;
+    done_before = passes_done;
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 0;
+    plane_resync = 1;
+    plane_resync_frame = frame + 1;
+    plane_resync_time = $realtime + 1.8 * core_period;
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1;
+    if (out_entry != row) fail($sformatf("short core reset: pass entry %0d ended before the reset", row));
+
+    wait_passes(done_before + 1, 3 * pass_limit());
+    check_status_after(1, case_bwd[1], "after a short core reset");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, (32'h1 << EVENT_PASS_DONE) | (32'h1 << EVENT_CORE_RESET),
+               "EVENTS after a short core reset");
+    drain_luma();
+    $display("plane frame %0d cut after %0d of %0d words", frame, plane_frame_taken[frame],
+             frame_words[frame % luma_frames]);
+  endtask
+
   // fabric reset alone, in a pass and between passes
   task automatic test_fabric_reset();
     logic [31:0] data;
     load_case("edges");
     check_id();
     configure(1, 30);
-    ahb_write(IRQ_ENABLE, 32'h1F);
+    ahb_write(IRQ_ENABLE, EVENTS_ALL);
 
     // mismatch, then a pass with a stray sof
     add_entry(KIND_SOF_ONLY, 1, 0);
@@ -1572,7 +1759,7 @@ module midleton_me_tb;
     entry_stray[entry_count - 1][REF] = 17;
     wait_passes(1, 2 * pass_limit());
     fabric_cycles(40);
-    expect_reg(EVENTS, 32'h1F, 32'h15, "events before the fabric reset");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h15, "events before the fabric reset");
     if (ahb_irq !== 1'b1) fail("irq low with events enabled before the fabric reset");
 
     // reset in the middle of pass entry 1, with vec_out held so it stays active
@@ -1601,7 +1788,7 @@ module midleton_me_tb;
     vec_out_hold = 0;
     wait_passes(2, 2 * pass_limit());
     fabric_cycles(40);
-    expect_reg(EVENTS, 32'h1F, 32'h01, "PASS_DONE after the fabric reset");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h01, "PASS_DONE after the fabric reset");
     if (ahb_irq !== 1'b0) fail("irq high with IRQ_ENABLE at its reset value");
 
     // the reset set holds ENABLE clear, so the next pass waits
@@ -1628,6 +1815,57 @@ module midleton_me_tb;
     configure(1);
     wait_passes(4, 2 * pass_limit());
     check_status_after(4, 1, "after the fabric resets");
+    test_short_fabric_reset();
+    access_into_reset(0, "read");
+    access_into_reset(1, "write");
+  endtask
+
+  // SHORT FABRIC RESET
+  // One edge catches the pulse, and the logic stays in reset for 12 cycles
+  // from the second edge. An access whose address phase is the twelfth of
+  // them is refused, and every register comes back at its reset value.
+  task automatic test_short_fabric_reset();
+    ahb_write(IRQ_ENABLE, 32'h1 << EVENT_PASS_DONE);
+    ahb_write(SEED, 32'h0000_1234);
+    fabric_cycles(2);
+    if (ahb_irq !== 1'b1) fail("irq low with PASS_DONE set and enabled");
+    @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    fabric_rst_n = 0;
+    @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    fabric_rst_n = 1;
+    fabric_cycles(12);
+    #(fabric_in_delay);
+    transfer_clear();
+    transfer_add(1, SEED, 32'h0000_5555);
+    ahb_run(1);
+    if (!transfer_error[0]) fail("write addressed in a stretched fabric reset got OKAY");
+    fabric_cycles(8);
+    expect_reset_values("after a short fabric reset");
+  endtask
+
+  // ACCESS INTO A FABRIC RESET
+  // The address phase is the last cycle before the reset reaches the logic,
+  // at the second edge after the fall, so the data phase is in reset.
+  task automatic access_into_reset(bit write, string what);
+    ahb_write(SEED, 32'h0000_5A3C);
+    @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    fabric_rst_n = 0;
+    @(posedge fabric_clk);
+    #(fabric_in_delay);
+    transfer_clear();
+    transfer_add(write, SEED, 32'h0000_1111);
+    ahb_run(1);
+    if (!transfer_error[0]) fail($sformatf("%s addressed in the last cycle before a fabric reset got OKAY", what));
+    if (!write && transfer_rdata[0] === 32'h0000_5A3C) fail("read addressed just before a fabric reset returned data");
+    #40.0;
+    @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    fabric_rst_n = 1;
+    fabric_cycles(4);
+    expect_reg(SEED, 32'hFFFF_FFFF, SEED_RESET, {what, " addressed just before a fabric reset: SEED"});
   endtask
 
   // video reset alone, mid frame and just before a sof pixel
@@ -1697,6 +1935,29 @@ module midleton_me_tb;
     drain_luma();
     if (plane_frame < frame + 1) fail("no frame after the second video reset");
     if (plane_frame_taken[frame] != 0) fail($sformatf("frame %0d, whose sof pixel came in reset, was not dropped", frame));
+
+    // A pulse that one edge catches holds the video side in reset for eight
+    // cycles, so a sof pixel sampled at the ninth edge after the fall is
+    // dropped with its frame.
+    frame = luma_frame_next();
+    plane_cut_until(frame + 1);
+    @(posedge vid_clk);
+    #(vid_period * 0.35);
+    vid_rst_n = 0;
+    @(posedge vid_clk);
+    #(vid_period * 0.35);
+    vid_rst_n = 1;
+    vid_cycles(6);
+    #(vid_period * 0.1);
+    luma_gap_percent = 0;
+    luma_run = 1;
+    plane_resync = 1;
+    plane_resync_frame = frame + 1;
+    plane_resync_time = $realtime;
+    wait_event(EVENT_VIDEO_RESET, 200, "short video reset");
+    wait_plane_frames(plane_frames_complete + 2, 40000);
+    drain_luma();
+    if (plane_frame_taken[frame] != 0) fail($sformatf("frame %0d, whose sof pixel came in a stretched reset, was not dropped", frame));
     wait_passes(2, 3 * pass_limit());
     check_status_after(2, 1, "video resets");
   endtask
@@ -1719,7 +1980,7 @@ module midleton_me_tb;
 
     // widths of the read-write registers
     rw_addr = '{CTRL, PENALTY_LO, PENALTY_HI, OCCLUSION, SEED, IRQ_ENABLE};
-    rw_mask = '{32'h1, 32'h3F3F_3F3F, 32'h3F3F_3F3F, 32'h1FF, 32'hFFFF, 32'h1F};
+    rw_mask = '{32'h1, 32'h3F3F_3F3F, 32'h3F3F_3F3F, 32'h1FF, 32'hFFFF, 32'h7F};
     foreach (rw_addr[i]) begin
       ahb_write(rw_addr[i], 32'hFFFF_FFFF);
       expect_reg(rw_addr[i], 32'hFFFF_FFFF, rw_mask[i], {reg_name(rw_addr[i]), " all ones"});
@@ -1832,7 +2093,7 @@ module midleton_me_tb;
     vec_out_hold = 0;
     wait_passes(1, pass_limit());
     check_status_after(1, 0, "first pass");
-    expect_reg(EVENTS, 32'h1F, 32'h01, "EVENTS after the first pass");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h01, "EVENTS after the first pass");
 
     // disagreeing bwd bits
     add_entry(KIND_SOF_ONLY, 0, 0);
@@ -1847,13 +2108,13 @@ module midleton_me_tb;
     vec_out_hold = 0;
     wait_passes(2, pass_limit());
     check_status_after(2, 1, "after a direction mismatch");
-    expect_reg(EVENTS, 32'h1F, 32'h05, "EVENTS after a direction mismatch");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h05, "EVENTS after a direction mismatch");
 
     // RW1C
     ahb_write(EVENTS, 32'h0);
-    expect_reg(EVENTS, 32'h1F, 32'h05, "EVENTS after writing 0");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h05, "EVENTS after writing 0");
     ahb_write(EVENTS, 32'h1 << EVENT_DIRECTION_MISMATCH);
-    expect_reg(EVENTS, 32'h1F, 32'h01, "EVENTS after clearing DIRECTION_MISMATCH");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h01, "EVENTS after clearing DIRECTION_MISMATCH");
 
     // a stray sof on each stream in turn
     for (int s = 0; s < 3; s++) begin
@@ -1862,7 +2123,7 @@ module midleton_me_tb;
       entry_stray[entry_count - 1][s] = s == VEC_IN ? frame_width + 3 : 11 + s;
       wait_passes(3 + s, pass_limit());
       fabric_cycles(40);
-      expect_reg(EVENTS, 32'h1F, 32'h11, $sformatf("EVENTS after a stray sof on stream %0d", s));
+      expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h11, $sformatf("EVENTS after a stray sof on stream %0d", s));
     end
 
     // irq masking
@@ -1871,17 +2132,33 @@ module midleton_me_tb;
     // set wins over clear
     test_set_wins();
 
+    // pass numbers seven ahead and eight behind, no reset
+    add_entry(KIND_SOF_ONLY, 0, 0);
+    only_stream(CUR);
+    add_entry(KIND_SOF_ONLY, 0, 0);
+    only_stream(REF);
+    number_last(entry_number[entry_count - 2][CUR] + 4'd8);
+    add_pass(0);
+    number_last(entry_number[entry_count - 3][CUR] + 4'd7);
+    wait_passes(6, pass_limit());
+    fabric_cycles(40);
+    expect_reg(EVENTS, 32'hFFFF_FFFF, (32'h1 << EVENT_PASS_DONE) | (32'h1 << EVENT_PASS_MISMATCH),
+               "EVENTS after pass numbers seven apart");
+    irq_step(IRQ_ENABLE, 32'h1 << EVENT_PASS_MISMATCH, 1, "enable PASS_MISMATCH");
+    irq_step(EVENTS, 32'h1 << EVENT_PASS_MISMATCH, 0, "clear PASS_MISMATCH");
+    ahb_write(IRQ_ENABLE, 32'h0);
+
     // ENABLE cleared in a pass
     clear_events();
     add_pass(0);
     add_pass(1);
-    wait_records(5, blocks / 3);
+    wait_records(6, blocks / 3);
     ahb_write(CTRL, 32'h0);
-    wait_passes(6, pass_limit());
+    wait_passes(7, pass_limit());
     expect_no_intake(1000, "ENABLE cleared during the pass before");
     ahb_write(CTRL, 32'h1);
-    wait_passes(7, pass_limit());
-    check_status_after(7, 1, "after ENABLE was cleared in a pass");
+    wait_passes(8, pass_limit());
+    check_status_after(8, 1, "after ENABLE was cleared in a pass");
   endtask
 
   // irq is sampled just after the edge that ends a write's data phase, where
@@ -1901,11 +2178,11 @@ module midleton_me_tb;
     logic [31:0] events;
     ahb_write(IRQ_ENABLE, 32'h0);
     ahb_read(EVENTS, events);
-    if (events[4:0] !== 5'h11) fail($sformatf("EVENTS %h before the irq test", events));
+    if (events !== 32'h11) fail($sformatf("EVENTS %h before the irq test", events));
     fabric_cycles(2);
     if (ahb_irq !== 1'b0) fail("irq high with IRQ_ENABLE clear");
-    irq_step(IRQ_ENABLE, 32'h1E, 1, "enable FRAMING and the clear events");
-    irq_step(IRQ_ENABLE, 32'h0E, 0, "enable only clear events");
+    irq_step(IRQ_ENABLE, 32'h7E, 1, "enable FRAMING and the clear events");
+    irq_step(IRQ_ENABLE, 32'h6E, 0, "enable only clear events");
     irq_step(IRQ_ENABLE, 32'h01, 1, "enable PASS_DONE");
     irq_step(EVENTS, 32'h01, 0, "clear PASS_DONE");
     irq_step(IRQ_ENABLE, 32'h10, 1, "enable FRAMING");
@@ -2042,7 +2319,48 @@ module midleton_me_tb;
       fail("no word was dropped in the overflow");
     ahb_write(EVENTS, 32'h1 << EVENT_LUMA_OVERFLOW);
     fabric_cycles(40);
-    expect_reg(EVENTS, 32'h1F, 32'h0, "EVENTS after clearing LUMA_OVERFLOW");
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after clearing LUMA_OVERFLOW");
+    test_luma_core_reset();
+  endtask
+
+  // LONG CORE RESET IN A LUMA FRAME
+  // Luma goes on through 1 us of core reset. Frame 0 of the file is long
+  // enough at 30% gaps that its end comes well after the reset.
+  task automatic test_luma_core_reset();
+    int frame;
+    ahb_write(IRQ_ENABLE, 32'h1 << EVENT_CORE_RESET);
+    fabric_cycles(2);
+    if (ahb_irq !== 1'b0) fail("irq high before the core reset");
+    start_luma(30);
+    while (!(luma_frame_of[luma_pos] == 0 && luma_pos >= luma_frame_start[0] + 80)) @(posedge vid_clk);
+    frame = luma_frame_next();
+    plane_cut_until(frame + 1);
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 0;
+    plane_resync = 1;
+    plane_resync_frame = frame + 1;
+    plane_resync_time = $realtime + 1.8 * core_period;
+    fork
+      begin
+        #1000.0;
+        @(posedge core_clk);
+        #(core_period * 0.4);
+        core_rst_n = 1;
+      end
+      begin
+        fabric_cycles(16);
+        expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h1 << EVENT_CORE_RESET, "EVENTS in a core reset");
+        if (ahb_irq !== 1'b1) fail("irq low with CORE_RESET set and enabled");
+      end
+    join
+    if (luma_frame_next() != frame) fail("the frame after the cut one began before the core reset ended");
+    wait_plane_frames(plane_frames_complete + 2, 20000);
+    irq_step(EVENTS, 32'h1 << EVENT_CORE_RESET, 0, "clear CORE_RESET");
+    drain_luma();
+    $display("plane frame %0d cut after %0d of %0d words", frame, plane_frame_taken[frame],
+             frame_words[frame % luma_frames]);
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after the core reset in a luma frame");
   endtask
 
   // MAIN
@@ -2072,6 +2390,7 @@ module midleton_me_tb;
       in_data[s] = 0;
       in_sof[s] = 0;
       in_bwd[s] = 0;
+      in_number[s] = 0;
       in_entry[s] = 0;
       in_word[s] = 0;
       in_wait[s] = 0;
@@ -2097,13 +2416,16 @@ module midleton_me_tb;
     cur_rd_valid = 0;
     cur_rd_sof = 0;
     cur_rd_bwd = 0;
+    cur_rd_pass = 0;
     cur_rd_data = 0;
     ref_rd_valid = 0;
     ref_rd_sof = 0;
     ref_rd_bwd = 0;
+    ref_rd_pass = 0;
     ref_rd_data = 0;
     vec_in_valid = 0;
     vec_in_sof = 0;
+    vec_in_pass = 0;
     vec_in_data = 0;
     vec_out_ready = 0;
     plane_wr_ready = 0;
