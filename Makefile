@@ -9,10 +9,25 @@ SYNTH_DIR := build/synth
 EQUIV_DIR := build/equiv
 DEMO_DIR  := build/demo/cells
 
-FUNC_SDC := constraints/midleton_me_func.sdc
+FUNC_SDC  := constraints/midleton_me_func.sdc
+SHIFT_SDC := constraints/midleton_me_shift.sdc
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 NETLIST       ?= $(SYNTH_NETLIST)
+
+# CONTENT STAMPS
+# Rules depend on a stamp of each source file, and a stamp is rewritten only
+# when the file's content changes, so a fresh checkout or a touched file
+# reruns no stage that it does not change.
+STAMP_DIR := build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+
+.PHONY: FORCE
+FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -20,27 +35,28 @@ include scripts/scan.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo signoff ci clean
+.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo handoff signoff ci clean
 
 # CELL LIST
 cells: $(CELLS_DIR)/approved.txt
 
-$(CELLS_DIR)/approved.txt $(CELLS_DIR)/removed.txt $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/dont_use_flow.txt &: scripts/cell_list.py
+$(CELLS_DIR)/approved.txt $(CELLS_DIR)/removed.txt $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/dont_use_flow.txt &: $(call stamp,scripts/cell_list.py)
 	$(PYTHON) scripts/cell_list.py --out $(CELLS_DIR)
 
 # SYNTHESIS
-$(SYNTH_DIR)/rtl.f: $(DESIGN)
+$(SYNTH_DIR)/rtl.f: $(call stamp,$(DESIGN))
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  print("\n".join(["+incdir+" + folder for folder in design.get("inc") or []] + design["files"]))' $< > $@
+	  print("\n".join(["+incdir+" + folder for folder in design.get("inc") or []] + design["files"]))' $(DESIGN) > $@
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/rtl.f $(wildcard rtl/*.sv) $(FUNC_SDC) $(CELLS_DIR)/dont_use.txt tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(SYNTH_DIR)/rtl.f $(call stamp,$(wildcard rtl/*.sv) $(FUNC_SDC) tools/synth.tcl tools/tools.mk) \
+  $(CELLS_DIR)/dont_use.txt
 	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
 	@$(SYNTH_CMD) top=$(TOP) files=$(SYNTH_DIR)/rtl.f sdc=$(FUNC_SDC) out=$(SYNTH_DIR) \
 	  dont_use=$(CELLS_DIR)/dont_use.txt > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@if grep -E '$(SYNTH_LOG_ERRORS)' $(SYNTH_DIR)/synth.log; then echo "synth: a message above fails the run"; exit 1; fi
 
-$(SYNTH_DIR)/$(TOP).stats.txt: $(SYNTH_NETLIST) $(CELLS_DIR)/approved.txt scripts/check_cells.py scripts/check_vt.py
+$(SYNTH_DIR)/$(TOP).stats.txt: $(SYNTH_NETLIST) $(CELLS_DIR)/approved.txt $(call stamp,scripts/check_cells.py scripts/check_vt.py)
 	grep -v '^#' $(SYNTH_DIR)/results.txt > $@
 	grep -E '$(SYNTH_LOG_SUMMARY)' $(SYNTH_DIR)/synth.log >> $@
 	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST) >> $@
@@ -128,18 +144,45 @@ xcheck-demo: $(XCHECK_DIR)/files.f
 
 # SIGN-OFF FEED POINTS
 # The chip's bumps over the final layout's M9 straps, for the static IR drop.
-signoff/$(TOP).feeds.toml: $(FLOW_RESULTS)/6_final.def scripts/power_feeds.py
+signoff/$(TOP).feeds.toml: $(FLOW_RESULTS)/6_final.def $(call stamp,scripts/power_feeds.py)
 	$(PYTHON) scripts/power_feeds.py $< $@
 
 # NETLIST OF A LAYOUT STAGE
-$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb scripts/write_netlist.tcl
+$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb $(call stamp,scripts/write_netlist.tcl)
 	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -no_init -exit scripts/write_netlist.tcl
 
 # README PICTURE
-doc/images/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tcl
+doc/images/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def $(call stamp,flow/layout_picture.tcl)
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(FLOW_LEFS)' DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/layout_picture.tcl
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty of both corners, netlist, parasitics, the
+# constraints of both modes, and the cell-list and Vt reports of the netlist.
+HANDOFF_DIR := build/handoff
+HANDOFF_ENV  = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef OUT_DIR=$(HANDOFF_DIR)
+
+handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(CELLS_DIR)/approved.txt flow/handoff_views.tcl
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) CORNER=slow MODE=func MODE_SDC=$(FUNC_SDC) LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' \
+	  $(PNR_EXE) -no_init -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/slow.log 2>&1
+	$(HANDOFF_ENV) CORNER=fast MODE=func MODE_SDC=$(FUNC_SDC) LIB_FILES='$(FF_LIBS) $(MACRO_LIBS)' \
+	  $(PNR_EXE) -no_init -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/fast.log 2>&1
+	mkdir -p $(HANDOFF_DIR)/shift
+	$(HANDOFF_ENV) CORNER=slow MODE=shift MODE_SDC=$(SHIFT_SDC) LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' \
+	  OUT_DIR=$(HANDOFF_DIR)/shift $(PNR_EXE) -no_init -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/shift.log 2>&1
+	mv $(HANDOFF_DIR)/shift/$(TOP)_shift.sdc $(HANDOFF_DIR)/
+	mv $(HANDOFF_DIR)/shift/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_shift_slow.lib
+	rm -rf $(HANDOFF_DIR)/shift
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(CELLS_DIR)/approved.txt $(HANDOFF_DIR)/approved_cells.txt
+	$(PYTHON) scripts/check_cells.py $(FLOW_RESULTS)/6_final.def --approved $(CELLS_DIR)/approved.txt > $(HANDOFF_DIR)/cell_list_report.txt
+	$(PYTHON) scripts/check_vt.py $(FLOW_RESULTS)/6_final.def > $(HANDOFF_DIR)/vt_report.txt
+	ls $(HANDOFF_DIR)
 
 # WHOLE SIGN-OFF
 # From a clean checkout: the layout to GDS, the own scripts on the final

@@ -10,6 +10,11 @@ FLOW_SHIFT_SDC     ?= $(or $(SHIFT_SDC),constraints/midleton_me_shift.sdc)
 FLOW_DONT_USE_FILE ?= $(or $(CELLS_DIR),build/cells)/dont_use_flow.txt
 FLOW_CONFIG        ?= $(FLOW_SCRIPTS)/config.mk
 
+# CONTENT STAMPS
+# The including Makefile maps each source file to a stamp that changes only
+# with the file's content. Alone, this file depends on the sources' dates.
+stamp ?= $(1)
+
 # OUTPUT FOLDERS
 FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/midleton_me/base
@@ -43,24 +48,24 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 
 # The functional constraints leave scan_en free when the flow reads them, so
 # that shift paths get hold repair too.
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(call stamp,$(FLOW_SDC))
 	mkdir -p $(FLOW_RESULTS)
-	printf 'set ::scan_en_free 1\nsource %s\n' $(abspath $<) > $@
+	printf 'set ::scan_en_free 1\nsource %s\n' $(abspath $(FLOW_SDC)) > $@
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) $(FLOW_DONT_USE_FILE)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(call stamp,$(FLOW_CONFIG)) $(FLOW_DONT_USE_FILE)
 	$(ORFS) do-1_synth
 
 # FLOORPLAN
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOOR_HOOKS)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call stamp,$(FLOOR_HOOKS))
 	$(ORFS) do-2_1_floorplan
 
-$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_SCRIPTS)/macro_place.tcl
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(call stamp,$(FLOW_SCRIPTS)/macro_place.tcl)
 	$(ORFS) do-2_2_floorplan_macro
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_SCRIPTS)/tapcell.tcl
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(call stamp,$(FLOW_SCRIPTS)/tapcell.tcl)
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SCRIPTS)/pdn.tcl
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(call stamp,$(FLOW_SCRIPTS)/pdn.tcl)
 	$(ORFS) do-2_4_floorplan_pdn
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
@@ -72,10 +77,10 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
 # PLACEMENT
-$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_stitch.tcl
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,$(FLOW_SCRIPTS)/scan_stitch.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io
 
-$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_SCRIPTS)/pin_place.tcl
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(call stamp,$(FLOW_SCRIPTS)/pin_place.tcl)
 	$(ORFS) do-3_2_place_iop
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
@@ -92,7 +97,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
 
 # Placement fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal cell or macro, or a supply pin off the grid.
-$(FLOW_REPORTS)/3_place_checks.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/place_checks.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(FLOW_REPORTS)/3_place_checks.txt: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(FLOW_SCRIPTS)/place_checks.tcl) $(call stamp,$(FLOW_SDC)) $(call stamp,$(FLOW_SHIFT_SDC))
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_checks.tcl RUN_LOG_NAME_STEM=3_place_checks \
 	  PLACE_CHECKS_SDC='$(abspath $(FLOW_SDC) $(FLOW_SHIFT_SDC))' PLACE_CHECKS_REPORT=$@.tmp
 	mv $@.tmp $@
@@ -100,13 +105,13 @@ $(FLOW_REPORTS)/3_place_checks.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/
 place: $(FLOW_REPORTS)/3_place_checks.txt $(FLOW_RESULTS)/3_place.def
 
 # Placement figures, with ideal clocks, for comparison with the later stages
-$(FLOW_REPORTS)/3_place_figures.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/place_figures.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+$(FLOW_REPORTS)/3_place_figures.txt: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(FLOW_SCRIPTS)/place_figures.tcl) $(call stamp,$(FLOW_SCRIPTS)/stage_report.tcl)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_figures.tcl RUN_LOG_NAME_STEM=3_place_figures
 
 # CLOCK TREE
 CTS_HOOKS = $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(CTS_HOOKS) $(FLOW_SDC)
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(call stamp,$(CTS_HOOKS)) $(call stamp,$(FLOW_SDC))
 	$(ORFS) do-4_1_cts
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
@@ -117,7 +122,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 # ROUTING
 # Global routing is judged before detailed routing, from its congestion
 # report and its figures in 5_1_grt_figures.txt.
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,$(FLOW_SCRIPTS)/global_route.tcl) $(call stamp,$(FLOW_SCRIPTS)/stage_report.tcl)
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -137,7 +142,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 # the results folder, where the layer file's relative LEF paths hold.
 FINAL_HOOKS = $(FLOW_SCRIPTS)/final_pre.tcl $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 
-$(FLOW_LOGS)/6_report.log: $(FLOW_RESULTS)/5_route.odb $(FINAL_HOOKS)
+$(FLOW_LOGS)/6_report.log: $(FLOW_RESULTS)/5_route.odb $(call stamp,$(FINAL_HOOKS))
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(FLOW_RESULTS)/6_final.def: $(FLOW_LOGS)/6_report.log
@@ -183,7 +188,7 @@ check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 # into the fuse keep-out.
 FLOW_DEMO := $(FLOW_ROOT)/build/demo/floorplan
 
-$(FLOW_DEMO)/floorplan_cell_in_keepout.def: $(FLOW_RESULTS)/3_place.def $(FLOW_ROOT)/tests/cases/floorplan_cell_in_keepout.tcl
+$(FLOW_DEMO)/floorplan_cell_in_keepout.def: $(FLOW_RESULTS)/3_place.def $(call stamp,$(FLOW_ROOT)/tests/cases/floorplan_cell_in_keepout.tcl)
 	mkdir -p $(FLOW_DEMO)
 	LEF_FILES='$(FLOW_LEFS)' DEF_IN=$< DEF_OUT=$@ \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(FLOW_ROOT)/tests/cases/floorplan_cell_in_keepout.tcl
@@ -199,7 +204,7 @@ check-floorplan-demo: $(FLOW_DEMO)/floorplan_cell_in_keepout.def $(FLOW_RESULTS)
 # PICTURE
 layout-picture: $(FLOW_REPORTS)/midleton_me_place.png
 
-$(FLOW_REPORTS)/midleton_me_place.png: $(FLOW_RESULTS)/3_place.def $(FLOW_SCRIPTS)/layout_picture.tcl
+$(FLOW_REPORTS)/midleton_me_place.png: $(FLOW_RESULTS)/3_place.def $(call stamp,$(FLOW_SCRIPTS)/layout_picture.tcl)
 	mkdir -p $(FLOW_REPORTS)
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(FLOW_LEFS)' DEF_FILE=$< PICTURE=$@ \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(FLOW_SCRIPTS)/layout_picture.tcl

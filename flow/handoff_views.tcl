@@ -1,0 +1,26 @@
+# Views of the routed block for chip integration, one corner a session.
+# With several corners loaded the fast view would take the slow corner's
+# clock-to-output, which hides hold misses at the chip level.
+
+read_db $::env(ODB_FILE)
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# CONSTRAINTS
+# The mode's own file with the tree in place and without the port drivers,
+# whose delay would otherwise sit inside every input arc of the model.
+set ::clock_tree_built 1
+set ::ideal_input_drive 1
+read_sdc $::env(MODE_SDC)
+read_spef $::env(SPEF_FILE)
+
+# VIEWS
+set out $::env(OUT_DIR)
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$::env(CORNER) $out/${design}_$::env(CORNER).lib
+
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_sdc $out/${design}_$::env(MODE).sdc
+}
