@@ -319,9 +319,11 @@ Power grid
 ----------
 
 - Follow-pin rails on M1 and M2 feed the rows.
-- M9 straps (1.6 um wide, VDD and VSS pairs at a 10.8 um pitch, 26 a rail)
-  run north to south from die edge to die edge. They come down to the rails in
-  single-cut stacks, which leave M3 to M7 to the signals.
+- M9 straps (2 um wide, the widest that the M9 rules allow, VDD and VSS pairs
+  at a 10.8 um pitch, 26 a rail) run north to south from die edge to die edge.
+  They come down to the rails in single-cut stacks, which leave M3 to M7 to
+  the signals. The first VSS strap is centred 5.32 um from the west edge of
+  the die, an offset chosen together with the bump columns below.
 - Over the standard cells, M8 straps 0.1 um wide run east to west in every gap
   between two rails, alternating VDD and VSS. Each meets every M9 strap of its
   net in a via array at a 0.114 um cut pitch, so the two layers form one mesh
@@ -330,18 +332,27 @@ Power grid
   strap of the other net.
 - Over the banks, where there are no rails, M8 straps are 1.6 um wide at half
   the M9 pitch, with full arrays to M9. Stacked vias of four cuts join them to
-  the banks' M4 supply bars at the middle of each bank.
+  the banks' M4 supply bars at the middle of each bank, two to a strap. Over
+  the row-above bank the straps are 1.68 um wide at 5.376 um, seven times the
+  bar pitch, so each lies over three bars of its net and has three stacks.
 - Signals use M1 to M7 only.
-- The chip feeds the block from flip-chip bumps with 16 um pads, in four rows
-  50 um apart. Along a row VDD and VSS bumps alternate 25 um apart, and each
-  row starts with the other rail, so each rail has a bump every 50 um along a
-  row and from row to row. The array is centred on the die (11 columns from
-  x = 16.5 um, rows from y = 20 um), 22 bumps a rail, and both rails reach the
-  east and west columns. We use 50 um, the top of the 40 to 50 um range,
-  because it needs the fewest bumps and leaves 9 um between pads. With the
-  rows swapped, ten of the thirteen banks, the field bank included, have a
-  feed point of each rail over them. Every M9 strap under a pad is fed at the
-  pad's centre.
+- The chip feeds the block from flip-chip bumps with 16 um pads, in five rows
+  40 um apart from y = 10 um. Along a row VDD and VSS bumps alternate 25 um
+  apart in 11 columns from x = 14 um, and each row starts with the other rail.
+  Each rail thus has a bump every 50 um along a row and every 80 um down a
+  column, and the nearest bump of the same rail is 47 um away. That gives 28
+  VDD and 27 VSS bumps, 9 um apart along a row and 24 um apart between rows,
+  all wholly on the die.
+- We use rows 40 um apart, the bottom of the 40 to 50 um range, because every
+  bank needs a feed point of each rail over it. The rows at 90, 130 and 170 um
+  put one rail at the middle and the other at both ends of each bank in the
+  long row, and the rows at 10 and 50 um reach the field and row-above banks.
+  With the M9 offset above, all thirteen banks have a strap of each rail under
+  a pad. The row-above bank is only 42 um tall, so one rail still reaches it
+  from the row above alone, which is why it has the extra stacks.
+- A pad meets every M9 strap of its rail whose centre line lies under it,
+  through vias along the pad's whole 16 um length, so each such strap is fed
+  along that length, at one point per strap width.
   ``scripts/power_feeds.py`` writes these feed points into
   ``signoff/midleton_me.feeds.toml`` from the final DEF.
 - Static IR drop is held to 2.5% of the supply on each rail, with 2.0 mW for
