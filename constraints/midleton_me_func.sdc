@@ -133,83 +133,106 @@ set_false_path -hold -from $reset_ports -to $reset_first
 # Each crossing is bounded to one core period, clock latency aside, and has no hold check.
 # The bound keeps the bits of a Gray pointer, and a word and the pointer that qualifies
 # it, within one core period of each other.
+# The flow keeps the crossings' hold checks, because in shift mode the three clocks run
+# in phase and these paths must hold there. Its repair then sees them, which it would
+# not with the functional exceptions in place.
 
 # luma FIFO write pointer, vid_clk to core_clk
 set from_cells [get_cells u_luma_fifo.wr_gray\[*]
 set to_cells [get_cells u_luma_fifo.u_wr_pointer_sync.stage1*]
 # Gray-coded pointer into a two-flop synchronizer
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# Asynchronous clocks have no hold relation
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # Asynchronous clocks have no hold relation
+  set_false_path -hold -from $from_cells -to $to_cells
+}
 
 # luma FIFO read pointer, core_clk to vid_clk
 set from_cells [get_cells u_luma_fifo.rd_gray\[*]
 set to_cells [get_cells u_luma_fifo.u_rd_pointer_sync.stage1*]
 # Gray-coded pointer into a two-flop synchronizer
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# Asynchronous clocks have no hold relation
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # Asynchronous clocks have no hold relation
+  set_false_path -hold -from $from_cells -to $to_cells
+}
 
 # luma FIFO words, vid_clk to core_clk
 set from_cells [get_cells u_luma_fifo.g_entry*.word*]
 set to_cells [get_cells {u_plane_wr.plane_wr_data* u_plane_wr.plane_wr_sof*}]
 # A word is read only once the synchronized write pointer shows it, two core edges after its write
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# Qualified words have no hold relation either
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # Qualified words have no hold relation either
+  set_false_path -hold -from $from_cells -to $to_cells
+}
 
 # settings request and words, fabric_clk to core_clk
 set from_cells [get_cells {u_settings.set_request* u_settings.set_held*}]
 set to_cells [get_cells {u_settings.u_set_request_sync.stage1* u_settings.set_core*}]
 # Four-phase request into a synchronizer, and the words that it qualifies, held until the acknowledge returns
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# The handshake and its words have no hold relation
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # The handshake and its words have no hold relation
+  set_false_path -hold -from $from_cells -to $to_cells
+}
 
 # settings acknowledge, core_clk to fabric_clk
 set from_cells [get_cells u_settings.set_ack*]
 set to_cells [get_cells u_settings.u_set_ack_sync.stage1*]
 # Four-phase acknowledge into a synchronizer
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# Asynchronous clocks have no hold relation
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # Asynchronous clocks have no hold relation
+  set_false_path -hold -from $from_cells -to $to_cells
+}
 
 # status request and words, core_clk to fabric_clk
 set from_cells [get_cells {u_settings.status_request* u_settings.status_held*}]
 set to_cells [get_cells {u_settings.u_status_request_sync.stage1* u_settings.status_fabric*}]
 # Four-phase request into a synchronizer, and the words that it qualifies, held until the acknowledge returns
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# The handshake and its words have no hold relation
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # The handshake and its words have no hold relation
+  set_false_path -hold -from $from_cells -to $to_cells
+}
 
 # status acknowledge, fabric_clk to core_clk
 set from_cells [get_cells u_settings.status_ack*]
 set to_cells [get_cells u_settings.u_status_ack_sync.stage1*]
 # Four-phase acknowledge into a synchronizer
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# Asynchronous clocks have no hold relation
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # Asynchronous clocks have no hold relation
+  set_false_path -hold -from $from_cells -to $to_cells
+}
 
 # event toggles, core_clk and vid_clk to fabric_clk
 set from_cells [get_cells u_settings.u_*_event.toggle\$*]
 set to_cells [get_cells u_settings.u_*_event.u_sync.stage1*]
 # Each event toggles a level that a synchronizer samples
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# Asynchronous clocks have no hold relation
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # Asynchronous clocks have no hold relation
+  set_false_path -hold -from $from_cells -to $to_cells
+}
 
 # reset notices
 set from_cells [get_cells {u_core_reset.stage2* u_video_reset.stage2*}]
 set to_cells [get_cells {u_luma_fifo.u_rd_reset_sync.stage1* u_luma_fifo.u_wr_reset_sync.stage1* u_settings.u_core_reset_sync.stage1* u_settings.u_video_reset_sync.stage1*}]
 # Each domain's synchronized reset tells the others through a synchronizer without a reset
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# Asynchronous clocks have no hold relation
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # Asynchronous clocks have no hold relation
+  set_false_path -hold -from $from_cells -to $to_cells
+}
 
 # luma FIFO write side holding, vid_clk to core_clk
 set from_cells [get_cells u_luma_fifo.wr_holding*]
 set to_cells [get_cells u_luma_fifo.u_wr_holding_sync.stage1*]
 # A level that the read side waits for before it clears its pointer in a core reset
 set_max_delay -ignore_clock_latency $core_period -from $from_cells -to $to_cells
-# Asynchronous clocks have no hold relation
-set_false_path -hold -from $from_cells -to $to_cells
+if {!$scan_en_free} {
+  # Asynchronous clocks have no hold relation
+  set_false_path -hold -from $from_cells -to $to_cells
+}
