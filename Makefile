@@ -196,7 +196,7 @@ signoff: final signoff/$(TOP).feeds.toml
 	$(MAKE) check-floorplan
 	$(MAKE) check-count COUNT_DEF=$(FINAL_DEF)
 	$(MAKE) check-cells check-vt NETLIST=$(FINAL_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CFG)
+	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS)
 
 # CONTINUOUS INTEGRATION
 SIGNOFF     := signoff
