@@ -252,6 +252,9 @@ count nearest 48,000 (see ``runs/``).
 The RTL is frozen at ``LANES`` = 34, which placed 48,046 instances after
 routing. A change to the RTL from here on needs a reason from a report, a
 review finding or a failing test, and the outline below stays as it is.
+Since the freeze the RTL changed once, for review findings 13 to 16
+(``design_review.rst``), which added 102 registers. The layout then placed
+50,197 instances, 49.1% of the frozen core (``runs/``, run 13).
 
 Clocks, resets and crossings
 ----------------------------

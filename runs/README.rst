@@ -108,3 +108,58 @@ taps, fill and decap; area is standard-cell area.
      - 7,593
      - 48,426
      - ``05_signoff.rst``
+   * - 9
+     - bb09781
+     - GDS, review cases 13 to 16 in the RTL
+     - +38.4
+     - 0
+     - +8.2
+     - 10
+     - 0 router
+     - 7,653
+     - 48,817
+     - ``06_review_cases.rst``
+   * - 10
+     - 6049ae5
+     - GDS, run 7's RTL with the new grid and bumps (run L4)
+     - +43.8
+     - 0
+     - +9.2
+     - 2
+     - 0 (sampled)
+     - 7,601
+     - 48,445
+     - ``07_ir_drop.rst``
+   * - 11
+     - 6049ae5
+     - whole sign-off of runs 9 and 10 together, SIGNOFF FAIL
+     - +49.1 (sign-off)
+     - 0
+     - -12.4 (sign-off, shift)
+     - not kept
+     - 0
+     - 7,745
+     - 49,444
+     - ``08_signoff.rst``
+   * - 12
+     - 9ad08ee
+     - GDS, crossings' hold repaired in the flow
+     - +26.1
+     - 0
+     - +7.1
+     - 11
+     - 0 router
+     - 7,803
+     - 50,197
+     - ``08_signoff.rst``
+   * - 13
+     - fe19ca2
+     - whole sign-off of run 12, SIGNOFF OPEN
+     - +23.9 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 11
+     - 0
+     - 7,803
+     - 50,197
+     - ``08_signoff.rst``

@@ -10,10 +10,12 @@ core clock, 13 SRAM macros and full scan.
 
 ![Routed layout](doc/images/midleton_me_routed.png)
 
-The block is **not signed off**. The last whole sign-off run (run 8) ended
-SIGNOFF OPEN: 26 checks passed, and the static IR drop and the scan ports'
-functional budgets stay open, as `signoff/pending` lists. The RTL and the
-outline are frozen at `LANES` = 34 (see `doc/specification.rst`).
+The block is **not signed off**. The last whole sign-off run (run 13) ended
+SIGNOFF OPEN: 27 checks passed, and only the scan ports' functional budgets
+stay open, because the locked limits give those ports none (`signoff/pending`).
+The outline is frozen at `LANES` = 34 (see `doc/specification.rst`). After the
+freeze the RTL changed once, for the findings of a second review
+(`doc/design_review.rst`, rows 13 to 16).
 
 ## Targets and results
 
@@ -21,20 +23,20 @@ Figures come from the runs named in `runs/README.rst`, at the commit given.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 0.937 ns, 3% uncertainty, 5% OCV | setup slack +47.1 ps (sign-off, extracted) | run 8, b6dbf88 |
-| Hold, fast corner | 8 ps uncertainty | hold slack +7.5 ps (sign-off) | run 8, b6dbf88 |
-| Port budgets | as the specification gives | met in both modes, except scan ports in functional mode, which the limits do not cover (open) | run 8, b6dbf88 |
-| Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | run 8, b6dbf88 |
+| Core clock, slow corner | 0.937 ns, 3% uncertainty, 5% OCV | setup slack +23.9 ps (sign-off, extracted) | run 13, fe19ca2 |
+| Hold, fast corner | 8 ps uncertainty | hold slack +6.0 ps in both modes (sign-off) | run 13, fe19ca2 |
+| Port budgets | as the specification gives | met in both modes, except scan ports in functional mode, which the limits do not cover (open) | run 13, fe19ca2 |
+| Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | run 13, fe19ca2 |
 | Timing at placement | within 5% of the period | worst slack -11.0 ps | run 4, fab7b4e |
 | Left-neighbour loop | at most 16 cycles | 13 cycles (`STATUS.LOOP_MAX`) | bench, fab7b4e |
-| Placed instances | about 48,000 | 48,426 at `LANES` = 34 | run 7, b6dbf88 |
-| Cell list | no off-list instance | 0 of 48,426 | run 7, b6dbf88 |
-| SLVT share | at most 32% | 4.7% | run 7, b6dbf88 |
-| Starting utilization | 46% in a 3:2 core | 47.4% at the floorplan, core 278.96 x 185.76 um (1.502:1), frozen | run 7, b6dbf88 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check and sign-off | run 8, b6dbf88 |
-| Static IR drop | 2.5% per rail at the bump feeds | 5.49% VDD, 3.16% VSS, over the limit at three banks without a bump of their rail (open) | run 8, b6dbf88 |
-| DRC and LVS | clean | 0 DRC, LVS clean | run 8, b6dbf88 |
-| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 85% (control) | run 8, b6dbf88 |
+| Placed instances | about 48,000 | 50,197 at `LANES` = 34 | run 13, fe19ca2 |
+| Cell list | no off-list instance | 0 of 50,197 | run 13, fe19ca2 |
+| SLVT share | at most 32% | 1.93% | run 13, fe19ca2 |
+| Starting utilization | 46% in a 3:2 core | 47.4% at the floorplan, core 278.96 x 185.76 um (1.502:1), frozen | run 13, fe19ca2 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check and sign-off | run 13, fe19ca2 |
+| Static IR drop | 2.5% per rail at the bump feeds | 1.98% VDD, 1.34% VSS | run 13, fe19ca2 |
+| DRC and LVS | clean | 0 DRC, LVS clean | run 13, fe19ca2 |
+| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 90% (control) | run 13, fe19ca2 |
 
 ## Using the repository
 
@@ -60,6 +62,7 @@ Other targets:
 |---|---|
 | `make synth` | synthesis with the approved cell list |
 | `make place`, `make final` | the layout through placement, or to GDS |
+| `make handoff` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC of both modes, cell-list and Vt reports in `build/handoff` |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make scan-shift SCAN_NETLIST=...` | shift every chain of a stitched netlist |
 | `make check-floorplan`, `check-count`, `check-cells`, `check-vt` | own checks |
