@@ -3,7 +3,17 @@ Integration notes
 
 Midleton-ME is delivered as one hard block, ``midleton_me``, with its routed
 database, GDS, LEF, Liberty, netlist, parasitics and the constraints of both
-modes. These notes cover what the chip level must provide around it.
+modes, which ``make handoff`` writes into ``build/handoff``. These notes cover
+what the chip level must provide around it.
+
+- The Liberty models come one corner at a time, slow and fast, for the
+  functional mode, with a slow model of the shift mode beside them. They
+  drive the inputs ideally, so the chip level adds its own drivers. They leave
+  out the exceptions given with ``-through`` or ``-to``. Of those, only the
+  ones on ``scan_en`` reach a port, so the models time ``scan_en`` against
+  every clock, which is tighter than the block needs.
+- The abstract LEF has the pins on M4 and M5 and the M9 supply straps as pins
+  of ``VDD`` and ``VSS``.
 
 Clocks and resets
 -----------------
