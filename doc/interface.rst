@@ -311,6 +311,14 @@ The engine buffers inputs ahead of need and stalls without loss when an input
 is starved or ``vec_out`` is held. Records leave in raster order whatever the
 stalls.
 
+The field store holds six field rows. ``vec_in`` takes the records of the
+first six rows of a pass without waiting for any block. Row ``F`` from 6 on
+takes the place of row ``F - 6``, so its records are taken only once block row
+``F - 4``, the last to look up row ``F - 6``, has made its last lookup. With
+``vec_out`` held from the start of a pass and no block row complete, the
+engine therefore takes exactly ``6W + 2`` records on ``vec_in``: six rows into
+the store and two in the input buffer (all ``W * H`` when ``H`` is below 6).
+
 Plane generator
 ---------------
 

@@ -178,8 +178,10 @@ A pass starts once 24 reference lines, the first block row of the current frame
 and three field rows are loaded (fewer when the frame is smaller). A block row
 ``by + 1`` starts once the current store holds it, the reference store holds
 lines up to ``8by + 31`` and the field store rows up to ``by + 3``, each limited
-to the frame. Every input port has a two-word skid buffer with a registered
-``ready``, so the port timing is register to register.
+to the frame. The field store takes rows 0 to 5 freely, and row ``F`` after
+that once block row ``F - 4`` has made its last lookup, because row ``F`` is
+written over row ``F - 6``. Every input port has a two-word skid buffer with a
+registered ``ready``, so the port timing is register to register.
 
 Schedule
 ~~~~~~~~

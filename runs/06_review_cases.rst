@@ -77,6 +77,15 @@ What was not checked
 - The stretch puts an AND gate between the two stages of each reset
   synchronizer, which shortens their settling time a little. The sign-off
   crossings check accepts it with the stretch listed under ``gated_by``.
-- Two mutants in ``mme_field_store`` survive, as before. Both only delay the
-  field rows' prefetch, for which the specification gives no bound at the
-  pins.
+- Two mutants in ``mme_field_store`` survived this change, as before. One
+  (``fill_by < 6`` stuck at 0) took field rows 4 and 5 in only after block
+  rows 0 and 1, which the specification left free. The specification now
+  states when ``vec_in`` takes each field row (``interface.rst``, Passes), and
+  the ``occlusion`` run holds ``vec_out`` at the start of a pass and counts
+  ``6W + 2`` records taken. It read 98 on the design and 66 on that mutant,
+  and the mutants check then caught 19 of 20 in control logic
+  (``--only lock,design,bench,coverage,mutants``). The other survivor
+  (``read_lookup_q`` stuck at 1) only makes each backward record leave one
+  cycle earlier, a latency that the specification leaves free.
+- The count checks only the first limit of that rule (row 6 waits for block
+  row 2). The later steps are covered by the comparison with the model alone.

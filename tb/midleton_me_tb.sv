@@ -1405,18 +1405,42 @@ module midleton_me_tb;
 
   // COMMON PARTS OF THE RUNS
   // A case may follow another in the same run once its passes are done.
-  task automatic run_case(string name, int repeats);
-    int done_before;
-    done_before = passes_done;
+  int case_done_before;
+
+  task automatic start_case(string name, int repeats);
+    case_done_before = passes_done;
     load_case(name);
     check_id();
     configure(1);
     for (int r = 0; r < repeats; r++) begin
       for (int p = 0; p < case_passes; p++) add_pass(p);
     end
-    wait_passes(done_before + repeats * case_passes, (repeats * case_passes) * pass_limit());
-    check_status_after(done_before + repeats * case_passes, case_bwd[case_passes - 1], name);
+  endtask
+
+  task automatic finish_case(string name, int repeats);
+    wait_passes(case_done_before + repeats * case_passes, (repeats * case_passes) * pass_limit());
+    check_status_after(case_done_before + repeats * case_passes, case_bwd[case_passes - 1], name);
     expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h01, {name, ": EVENTS after the passes"});
+  endtask
+
+  task automatic run_case(string name, int repeats);
+    start_case(name, repeats);
+    finish_case(name, repeats);
+  endtask
+
+  // A held vec_out stops the engine within block row 0, so the field store
+  // must stop at six rows and the skid buffer at two more records.
+  task automatic check_held_intake(int taken_before, string what);
+    int expected;
+    int taken;
+    core_cycles(3000);
+    expected = frame_height > 6 ? 6 * frame_width + 2 : blocks;
+    taken = in_transfers[VEC_IN] - taken_before;
+    $display("%s: %0d vec_in records taken with vec_out held, %0d expected", what, taken, expected);
+    if (taken != expected)
+      fail($sformatf("%s: vec_in took %0d records with vec_out held, expected %0d", what, taken, expected));
+    if (vec_in_valid !== 1'b1) fail($sformatf("%s: no vec_in record on offer after the stall", what));
+    if (vec_in_ready !== 1'b0) fail($sformatf("%s: vec_in_ready is %b after the stall", what, vec_in_ready));
   endtask
 
   function automatic void set_stream_gaps(int percent, int longest);
@@ -1455,11 +1479,22 @@ module midleton_me_tb;
     if (name == "pan") set_stream_gaps(10, 4);
     if (name == "fastpan") vec_out_stall_percent = 10;
     if (name == "occlusion") begin
+      int taken_before;
+
+      // field store intake with vec_out held, inputs without gaps
+      taken_before = in_transfers[VEC_IN];
+      vec_out_hold = 1;
+      start_case(name, 1);
+      check_held_intake(taken_before, name);
+
       set_stream_gaps(10, 3);
       vec_out_stall_percent = 10;
       vec_out_after_valid = 1;
+      vec_out_hold = 0;
+      finish_case(name, 1);
+    end else begin
+      run_case(name, 1);
     end
-    run_case(name, 1);
     if (name == "fastpan") run_case("wide", 1);
   endtask
 
