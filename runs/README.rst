@@ -163,3 +163,14 @@ taps, fill and decap; area is standard-cell area.
      - 7,803
      - 50,197
      - ``08_signoff.rst``
+   * - 14
+     - d8049e3
+     - function checks only (bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``06_review_cases.rst``
