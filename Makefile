@@ -158,8 +158,8 @@ doc/images/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def $(call stamp,flow/layo
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/layout_picture.tcl
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty of both corners, netlist, parasitics, the
-# constraints of both modes, and the cell-list and Vt reports of the netlist.
+# Routed database, GDS, abstract LEF, Liberty of both corners, netlist,
+# parasitics, the constraints of both modes, and the cell-list and Vt reports.
 HANDOFF_DIR := build/handoff
 HANDOFF_ENV  = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef OUT_DIR=$(HANDOFF_DIR)
 
@@ -176,6 +176,7 @@ handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(CELLS_DIR)/appr
 	mv $(HANDOFF_DIR)/shift/$(TOP)_shift.sdc $(HANDOFF_DIR)/
 	mv $(HANDOFF_DIR)/shift/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_shift_slow.lib
 	rm -rf $(HANDOFF_DIR)/shift
+	cp $(FLOW_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef

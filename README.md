@@ -62,7 +62,7 @@ Other targets:
 |---|---|
 | `make synth` | synthesis with the approved cell list |
 | `make place`, `make final` | the layout through placement, or to GDS |
-| `make handoff` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC of both modes, cell-list and Vt reports in `build/handoff` |
+| `make handoff` | routed database, GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC of both modes, cell-list and Vt reports in `build/handoff` |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make scan-shift SCAN_NETLIST=...` | shift every chain of a stitched netlist |
 | `make check-floorplan`, `check-count`, `check-cells`, `check-vt` | own checks |
