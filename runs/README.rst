@@ -174,3 +174,14 @@ taps, fill and decap; area is standard-cell area.
      - n/a
      - n/a
      - ``06_review_cases.rst``
+   * - 15
+     - ce14cff
+     - whole sign-off from an empty build folder, SIGNOFF OPEN
+     - +23.9 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 11
+     - 0
+     - 7,803
+     - 50,197
+     - ``09_rebuild.rst``
