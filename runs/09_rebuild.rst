@@ -4,7 +4,7 @@ Rebuild on a new machine and more DRC draws
 Run 15 was ``make signoff`` at commit ce14cff from an empty build folder on a
 newly installed build machine. It rebuilt the cell list, synthesis and the
 layout to GDS, ran the project's own scripts and then
-``signoff run signoff/midleton_me.toml``. It took 43 minutes, of which the
+``signoff run signoff/midleton_me.toml``. It took 29 minutes, of which the
 sign-off command took 25.
 
 ::
