@@ -316,19 +316,43 @@ module midleton_me_tb;
   bit core_fall_armed = 0;                  // that reset came after power-up
   bit fabric_fall_armed = 0;
 
+  // CORE RESET LENGTH
+  // With a set waiting for the core, a stream ready rises a fixed number of
+  // cycles after the core logic leaves reset. A long pulse ends the reset at
+  // the second edge after the rise, which gives that delay, and the first
+  // ready after a one-edge pulse then shows how long the stretch held.
+  int core_pulse_edges = 0;                 // edges that saw the last pulse low
+  longint core_reset_edge = -1;             // second edge after the fall
+  longint core_rise_edge = -1;              // first edge that saw the port high again
+  longint core_ready_edge = -1;             // first edge after the reset that saw a ready high
+  int core_ready_delay = -1;                // least delay from the end of a long reset
+
   always @(posedge core_clk) begin
     if (!core_rst_n && core_low_edges == 0) begin
       core_fall_edges = 0;
       core_fall_armed = core_powered;
+      core_reset_edge = core_cycle + 1;
+      core_ready_edge = -1;
     end
     if (core_fall_edges < 1000000) core_fall_edges = core_fall_edges + 1;
     if (!core_rst_n) begin
       core_low_edges = core_low_edges + 1;
       core_high_edges = 0;
     end else begin
+      if (core_low_edges > 0) begin
+        core_pulse_edges = core_low_edges;
+        core_rise_edge = core_cycle;
+      end
       core_low_edges = 0;
       core_powered = 1;
       if (core_high_edges < 1000000) core_high_edges = core_high_edges + 1;
+    end
+
+    if (core_fall_armed && core_ready_edge < 0 && core_rst_n && core_fall_edges >= 3 &&
+        (cur_rd_ready === 1'b1 || ref_rd_ready === 1'b1 || vec_in_ready === 1'b1)) begin
+      core_ready_edge = core_cycle;
+      if (core_pulse_edges >= 32 && (core_ready_delay < 0 || core_ready_edge - core_rise_edge - 1 < core_ready_delay))
+        core_ready_delay = int'(core_ready_edge - core_rise_edge - 1);
     end
   end
 
@@ -1059,6 +1083,12 @@ module midleton_me_tb;
       if (plane_resync && $realtime >= plane_resync_time) begin
         next = plane_resync_frame;
         plane_resync = 0;
+        // follow the frame before if it was kept, so that one message says so
+        if (next > 0 && {sof, data} !== planes_mem[frame_first_word[next % luma_frames]][128:0] &&
+            {sof, data} === planes_mem[frame_first_word[(next - 1) % luma_frames]][128:0]) begin
+          fail($sformatf("plane frame %0d, which a reset should have cut, was kept", next - 1));
+          next = next - 1;
+        end
       end else if (plane_frame < 0) begin
         next = plane_first_frame;
       end else begin
@@ -1767,6 +1797,7 @@ module midleton_me_tb;
     #(core_period * 0.4);
     core_rst_n = 1;
     if (out_entry != row) fail($sformatf("short core reset: pass entry %0d ended before the reset", row));
+    check_core_stretch();
 
     wait_passes(done_before + 1, 3 * pass_limit());
     check_status_after(1, case_bwd[1], "after a short core reset");
@@ -1775,6 +1806,24 @@ module midleton_me_tb;
     drain_luma();
     $display("plane frame %0d cut after %0d of %0d words", frame, plane_frame_taken[frame],
              frame_words[frame % luma_frames]);
+  endtask
+
+  task automatic check_core_stretch();
+    longint limit;
+    int stretch;
+    limit = core_cycle + 2000;
+    while (core_ready_edge < 0 && core_cycle < limit) @(posedge core_clk);
+    if (core_pulse_edges != 1) fail($sformatf("short core reset: %0d edges saw the pulse, not one", core_pulse_edges));
+    if (core_ready_delay < 0) begin
+      fail("no stream ready rose after a long core reset, so the stretch cannot be measured");
+    end else if (core_ready_edge < 0) begin
+      fail("no stream ready rose within 2000 cycles of a short core reset");
+    end else begin
+      stretch = int'(core_ready_edge - core_reset_edge) - core_ready_delay;
+      $display("core reset held %0d cycles after a one-edge pulse (first ready %0d cycles after the reset, %0d after a long one)",
+               stretch, core_ready_edge - core_reset_edge, core_ready_delay);
+      if (stretch < 32) fail($sformatf("core reset held only %0d cycles after a one-edge pulse, not 32", stretch));
+    end
   endtask
 
   // fabric reset alone, in a pass and between passes
@@ -1856,27 +1905,45 @@ module midleton_me_tb;
   endtask
 
   // SHORT FABRIC RESET
-  // One edge catches the pulse, and the logic stays in reset for 12 cycles
-  // from the second edge. An access whose address phase is the twelfth of
-  // them is refused, and every register comes back at its reset value.
-  task automatic test_short_fabric_reset();
-    ahb_write(IRQ_ENABLE, 32'h1 << EVENT_PASS_DONE);
-    ahb_write(SEED, 32'h0000_1234);
-    fabric_cycles(2);
-    if (ahb_irq !== 1'b1) fail("irq low with PASS_DONE set and enabled");
+  // One edge catches each pulse, and the logic stays in reset for 12 cycles
+  // from the second edge. A write is addressed in the first, second and
+  // later cycles of the reset, one pulse each, until one is answered OKAY.
+  // Every write up to the twelfth cycle must be refused and leave SEED alone.
+  task automatic short_fabric_pulse();
     @(posedge fabric_clk);
     #(fabric_period * 0.3);
     fabric_rst_n = 0;
     @(posedge fabric_clk);
     #(fabric_period * 0.3);
     fabric_rst_n = 1;
-    fabric_cycles(12);
-    #(fabric_in_delay);
-    transfer_clear();
-    transfer_add(1, SEED, 32'h0000_5555);
-    ahb_run(1);
-    if (!transfer_error[0]) fail("write addressed in a stretched fabric reset got OKAY");
-    fabric_cycles(8);
+  endtask
+
+  task automatic test_short_fabric_reset();
+    int refused;
+    bit okay;
+    ahb_write(IRQ_ENABLE, 32'h1 << EVENT_PASS_DONE);
+    ahb_write(SEED, 32'h0000_1234);
+    fabric_cycles(2);
+    if (ahb_irq !== 1'b1) fail("irq low with PASS_DONE set and enabled");
+    refused = 0;
+    okay = 0;
+    for (int cycle = 1; cycle <= 16 && !okay; cycle++) begin
+      short_fabric_pulse();
+      fabric_cycles(cycle);
+      #(fabric_in_delay);
+      transfer_clear();
+      transfer_add(1, SEED, 32'h0000_5555);
+      ahb_run(1);
+      okay = !transfer_error[0];
+      if (!okay) refused = cycle;
+      fabric_cycles(16);
+      if (!okay) expect_reg(SEED, 32'hFFFF_FFFF, SEED_RESET, $sformatf("SEED after a write refused in reset cycle %0d", cycle));
+    end
+    $display("fabric reset refused accesses for %0d cycles after a one-edge pulse", refused);
+    if (refused < 12)
+      fail($sformatf("write addressed in cycle %0d of a stretched fabric reset got OKAY", refused + 1));
+    short_fabric_pulse();
+    fabric_cycles(16);
     expect_reset_values("after a short fabric reset");
   endtask
 
@@ -1972,8 +2039,8 @@ module midleton_me_tb;
     if (plane_frame_taken[frame] != 0) fail($sformatf("frame %0d, whose sof pixel came in reset, was not dropped", frame));
 
     // A pulse that one edge catches holds the video side in reset for eight
-    // cycles, so a sof pixel sampled at the ninth edge after the fall is
-    // dropped with its frame.
+    // cycles from the second edge, so a sof pixel sampled at the tenth edge
+    // after the fall, in the last of them, is dropped with its frame.
     frame = luma_frame_next();
     plane_cut_until(frame + 1);
     @(posedge vid_clk);
@@ -1982,7 +2049,7 @@ module midleton_me_tb;
     @(posedge vid_clk);
     #(vid_period * 0.35);
     vid_rst_n = 1;
-    vid_cycles(6);
+    vid_cycles(7);
     #(vid_period * 0.1);
     luma_gap_percent = 0;
     luma_run = 1;
