@@ -807,6 +807,8 @@ module midleton_me_tb;
   // A sink may also hold ready low until it has seen valid in the cycle
   // before, or hold it low for long spells that fill the record FIFO.
   bit vec_out_hold = 0;
+  int vec_out_stop_entry = -1;              // hold once this pass entry has given
+  int vec_out_stop_record = 0;              // this many records
   int vec_out_stall_percent = 0;
   bit vec_out_after_valid = 0;
   int vec_out_spell_every = 0;
@@ -845,7 +847,7 @@ module midleton_me_tb;
     vec_in_data = in_data[VEC_IN][63:0];
     vec_in_sof = in_sof[VEC_IN];
     vec_in_pass = in_number[VEC_IN];
-    vec_out_ready = vec_out_take;
+    vec_out_ready = vec_out_take && !(out_entry == vec_out_stop_entry && out_index >= vec_out_stop_record);
     plane_wr_ready = plane_take;
     vec_out_seen = vec_out_valid === 1'b1;
     plane_seen = plane_wr_valid === 1'b1;
@@ -1458,19 +1460,30 @@ module midleton_me_tb;
     finish_case(name, repeats);
   endtask
 
-  // A held vec_out stops the engine within block row 0, so the field store
-  // must stop at six rows and the skid buffer at two more records.
-  task automatic check_held_intake(int taken_before, string what);
+  // FIELD STORE INTAKE
+  // vec_out is held once block rows 0 to done - 1 have left, and the engine
+  // then stops within block row done, well short of its end. Field rows up
+  // to done + 3 may replace the rows that those block rows looked up, so the
+  // store must stop at max(6, done + 4) rows and the skid buffer at two more
+  // records, or at the whole field.
+  task automatic check_held_intake(int entry, int done, int taken_before, string what);
     int expected;
     int taken;
-    core_cycles(3000);
-    expected = frame_height > 6 ? 6 * frame_width + 2 : blocks;
+    vec_out_stop_entry = entry;
+    vec_out_stop_record = done * frame_width;
+    wait_records(entry, done * frame_width);
+    core_cycles(1500);
+    expected = (done > 2 ? done + 4 : 6) * frame_width + 2;
+    if (expected > blocks) expected = blocks;
     taken = in_transfers[VEC_IN] - taken_before;
-    $display("%s: %0d vec_in records taken with vec_out held, %0d expected", what, taken, expected);
+    $display("%s: %0d vec_in records taken with vec_out held after %0d block rows, %0d expected (the last %0d cycles earlier)",
+             what, taken, done, expected, core_cycle - in_last_transfer[VEC_IN]);
     if (taken != expected)
-      fail($sformatf("%s: vec_in took %0d records with vec_out held, expected %0d", what, taken, expected));
-    if (vec_in_valid !== 1'b1) fail($sformatf("%s: no vec_in record on offer after the stall", what));
-    if (vec_in_ready !== 1'b0) fail($sformatf("%s: vec_in_ready is %b after the stall", what, vec_in_ready));
+      fail($sformatf("%s: vec_in took %0d records with vec_out held after %0d block rows, expected %0d", what, taken,
+                     done, expected));
+    if (expected < blocks && vec_in_valid !== 1'b1) fail($sformatf("%s: no vec_in record on offer after the stall", what));
+    if (vec_in_valid === 1'b1 && vec_in_ready !== 1'b0)
+      fail($sformatf("%s: vec_in_ready is %b after the stall", what, vec_in_ready));
   endtask
 
   function automatic void set_stream_gaps(int percent, int longest);
@@ -1510,17 +1523,22 @@ module midleton_me_tb;
     if (name == "fastpan") vec_out_stall_percent = 10;
     if (name == "occlusion") begin
       int taken_before;
+      int first;
+      int rows_done [4] = '{0, 2, 3, 4};
 
-      // field store intake with vec_out held, inputs without gaps
+      // field store intake at each step, inputs without gaps in the forward pass
       taken_before = in_transfers[VEC_IN];
-      vec_out_hold = 1;
+      first = out_count;
+      vec_out_stop_entry = first;
+      vec_out_stop_record = 0;
       start_case(name, 1);
-      check_held_intake(taken_before, name);
-
+      foreach (rows_done[i]) check_held_intake(first, rows_done[i], taken_before, {name, " forward"});
       set_stream_gaps(10, 3);
+      foreach (rows_done[i]) check_held_intake(first + 1, rows_done[i], taken_before + blocks, {name, " backward"});
+
+      vec_out_stop_entry = -1;
       vec_out_stall_percent = 10;
       vec_out_after_valid = 1;
-      vec_out_hold = 0;
       finish_case(name, 1);
     end else begin
       run_case(name, 1);
