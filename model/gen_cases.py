@@ -263,6 +263,21 @@ def case_broad(lanes):
     return settings, [Pass(False, first, second, previous)]
 
 
+def case_small(lanes):
+    # Four by three blocks moving (+5, -3), with a field that disagrees on
+    # every third block, for runs that need many short passes.
+    width, height = 4, 3
+    rng = random.Random(403)
+    first = texture(rng, width, height)
+    second = displace(first, lambda x, y: (5, -3), rng)
+    previous = vector_field(width, height, lambda bx, by: (-4, 2) if (bx + by) % 3 == 0 else (5, -3))
+    settings = model.Settings(width, height, lanes, [3, 1, 4, 1, 5, 9, 2, 6], 7, 0x0403)
+    first = model.Frame.from_pixels(width, height, first)
+    second = model.Frame.from_pixels(width, height, second)
+    return settings, [Pass(False, first, second, previous),
+                      Pass(True, second, first)]
+
+
 def luma_stream():
     """Three frames of 100, 150 and 128 pixels a line. A sof arrives after
     30 pixels of an unfinished line, whose partial word is dropped."""
@@ -297,6 +312,7 @@ CASES = {
     "wide": case_wide,
     "narrow": case_narrow,
     "broad": case_broad,
+    "small": case_small,
 }
 
 
