@@ -7,7 +7,7 @@ module midleton_me_tb;
   localparam int MAX_PIXELS = 8192;
   localparam int MAX_PLANE_WORDS = 1024;
   localparam int MAX_FRAMES = 64;
-  localparam int MAX_ENTRIES = 64;          // stream schedule
+  localparam int MAX_ENTRIES = 192;         // stream schedule
   localparam int MAX_TRANSFERS = 64;        // AHB transfers of one sequence
 
   // REGISTER MAP
@@ -2279,6 +2279,62 @@ module midleton_me_tb;
     ahb_write(CTRL, 32'h1);
     wait_passes(8, pass_limit());
     check_status_after(8, 1, "after ENABLE was cleared in a pass");
+
+    test_passes_apart();
+  endtask
+
+  // PASS NUMBERS APART
+  // Each stream starts lead passes after the first number, so the streams
+  // behind deliver passes that the others never send. Every sof comparison
+  // that finds numbers apart drops the sof words of the streams behind, and
+  // the streams meet at the pass of the one furthest ahead, which is the
+  // first that all three deliver and must match the model. The passes that
+  // are dropped carry the other pass of the case, with the direction of the
+  // one that runs, so that only their numbers tell them apart.
+  task automatic passes_apart(int lead_cur, int lead_ref, int lead_vec_in);
+    int lead [3];
+    int furthest;
+    int pass;
+    int done_before;
+    string what;
+    lead = '{lead_cur, lead_ref, lead_vec_in};
+    furthest = 0;
+    foreach (lead[s]) if (lead[s] > furthest) furthest = lead[s];
+    pass = furthest % case_passes;
+    what = $sformatf("cur_rd, ref_rd and vec_in %0d, %0d and %0d passes on", lead_cur, lead_ref, lead_vec_in);
+    clear_events();
+    done_before = passes_done;
+    for (int k = 0; k < furthest; k++) begin
+      add_pass((pass + 1) % case_passes);
+      for (int s = 0; s < 3; s++) entry_streams[entry_count - 1][s] = lead[s] <= k;
+      entry_bwd_given[entry_count - 1] = 1;
+      entry_bwd[entry_count - 1] = '{case_bwd[pass], case_bwd[pass]};
+      out_skipped[out_count - 1] = 1;
+    end
+    add_pass(pass);
+    wait_passes(done_before + 1, pass_limit());
+    fabric_cycles(20);
+    expect_reg(EVENTS, 32'hFFFF_FFFF, (32'h1 << EVENT_PASS_DONE) | (32'h1 << EVENT_PASS_MISMATCH), {what, ": EVENTS"});
+  endtask
+
+  task automatic test_passes_apart();
+    load_case("small");
+    check_id();
+    configure(1);
+    for (int offset = 2; offset <= 6; offset++) begin
+      // each stream behind the other two
+      passes_apart(0, offset, offset);
+      passes_apart(offset, 0, offset);
+      passes_apart(offset, offset, 0);
+
+      // one stream ahead of the other two
+      passes_apart(offset % 3 == 0 ? offset : 0, offset % 3 == 1 ? offset : 0, offset % 3 == 2 ? offset : 0);
+    end
+
+    // all three apart
+    passes_apart(0, 2, 5);
+    passes_apart(6, 0, 3);
+    check_status_after(passes_done, case_bwd[out_pass[out_count - 1]], "after pass numbers apart");
   endtask
 
   // irq is sampled just after the edge that ends a write's data phase, where
