@@ -7,7 +7,7 @@ module midleton_me_tb;
   localparam int MAX_PIXELS = 8192;
   localparam int MAX_PLANE_WORDS = 1024;
   localparam int MAX_FRAMES = 64;
-  localparam int MAX_ENTRIES = 64;          // stream schedule
+  localparam int MAX_ENTRIES = 192;         // stream schedule
   localparam int MAX_TRANSFERS = 64;        // AHB transfers of one sequence
 
   // REGISTER MAP
@@ -316,19 +316,43 @@ module midleton_me_tb;
   bit core_fall_armed = 0;                  // that reset came after power-up
   bit fabric_fall_armed = 0;
 
+  // CORE RESET LENGTH
+  // With a set waiting for the core, a stream ready rises a fixed number of
+  // cycles after the core logic leaves reset. A long pulse ends the reset at
+  // the second edge after the rise, which gives that delay, and the first
+  // ready after a one-edge pulse then shows how long the stretch held.
+  int core_pulse_edges = 0;                 // edges that saw the last pulse low
+  longint core_reset_edge = -1;             // second edge after the fall
+  longint core_rise_edge = -1;              // first edge that saw the port high again
+  longint core_ready_edge = -1;             // first edge after the reset that saw a ready high
+  int core_ready_delay = -1;                // least delay from the end of a long reset
+
   always @(posedge core_clk) begin
     if (!core_rst_n && core_low_edges == 0) begin
       core_fall_edges = 0;
       core_fall_armed = core_powered;
+      core_reset_edge = core_cycle + 1;
+      core_ready_edge = -1;
     end
     if (core_fall_edges < 1000000) core_fall_edges = core_fall_edges + 1;
     if (!core_rst_n) begin
       core_low_edges = core_low_edges + 1;
       core_high_edges = 0;
     end else begin
+      if (core_low_edges > 0) begin
+        core_pulse_edges = core_low_edges;
+        core_rise_edge = core_cycle;
+      end
       core_low_edges = 0;
       core_powered = 1;
       if (core_high_edges < 1000000) core_high_edges = core_high_edges + 1;
+    end
+
+    if (core_fall_armed && core_ready_edge < 0 && core_rst_n && core_fall_edges >= 3 &&
+        (cur_rd_ready === 1'b1 || ref_rd_ready === 1'b1 || vec_in_ready === 1'b1)) begin
+      core_ready_edge = core_cycle;
+      if (core_pulse_edges >= 32 && (core_ready_delay < 0 || core_ready_edge - core_rise_edge - 1 < core_ready_delay))
+        core_ready_delay = int'(core_ready_edge - core_rise_edge - 1);
     end
   end
 
@@ -783,6 +807,8 @@ module midleton_me_tb;
   // A sink may also hold ready low until it has seen valid in the cycle
   // before, or hold it low for long spells that fill the record FIFO.
   bit vec_out_hold = 0;
+  int vec_out_stop_entry = -1;              // hold once this pass entry has given
+  int vec_out_stop_record = 0;              // this many records
   int vec_out_stall_percent = 0;
   bit vec_out_after_valid = 0;
   int vec_out_spell_every = 0;
@@ -821,7 +847,7 @@ module midleton_me_tb;
     vec_in_data = in_data[VEC_IN][63:0];
     vec_in_sof = in_sof[VEC_IN];
     vec_in_pass = in_number[VEC_IN];
-    vec_out_ready = vec_out_take;
+    vec_out_ready = vec_out_take && !(out_entry == vec_out_stop_entry && out_index >= vec_out_stop_record);
     plane_wr_ready = plane_take;
     vec_out_seen = vec_out_valid === 1'b1;
     plane_seen = plane_wr_valid === 1'b1;
@@ -1059,6 +1085,12 @@ module midleton_me_tb;
       if (plane_resync && $realtime >= plane_resync_time) begin
         next = plane_resync_frame;
         plane_resync = 0;
+        // follow the frame before if it was kept, so that one message says so
+        if (next > 0 && {sof, data} !== planes_mem[frame_first_word[next % luma_frames]][128:0] &&
+            {sof, data} === planes_mem[frame_first_word[(next - 1) % luma_frames]][128:0]) begin
+          fail($sformatf("plane frame %0d, which a reset should have cut, was kept", next - 1));
+          next = next - 1;
+        end
       end else if (plane_frame < 0) begin
         next = plane_first_frame;
       end else begin
@@ -1428,19 +1460,30 @@ module midleton_me_tb;
     finish_case(name, repeats);
   endtask
 
-  // A held vec_out stops the engine within block row 0, so the field store
-  // must stop at six rows and the skid buffer at two more records.
-  task automatic check_held_intake(int taken_before, string what);
+  // FIELD STORE INTAKE
+  // vec_out is held once block rows 0 to done - 1 have left, and the engine
+  // then stops within block row done, well short of its end. Field rows up
+  // to done + 3 may replace the rows that those block rows looked up, so the
+  // store must stop at max(6, done + 4) rows and the skid buffer at two more
+  // records, or at the whole field.
+  task automatic check_held_intake(int entry, int done, int taken_before, string what);
     int expected;
     int taken;
-    core_cycles(3000);
-    expected = frame_height > 6 ? 6 * frame_width + 2 : blocks;
+    vec_out_stop_entry = entry;
+    vec_out_stop_record = done * frame_width;
+    wait_records(entry, done * frame_width);
+    core_cycles(1500);
+    expected = (done > 2 ? done + 4 : 6) * frame_width + 2;
+    if (expected > blocks) expected = blocks;
     taken = in_transfers[VEC_IN] - taken_before;
-    $display("%s: %0d vec_in records taken with vec_out held, %0d expected", what, taken, expected);
+    $display("%s: %0d vec_in records taken with vec_out held after %0d block rows, %0d expected (the last %0d cycles earlier)",
+             what, taken, done, expected, core_cycle - in_last_transfer[VEC_IN]);
     if (taken != expected)
-      fail($sformatf("%s: vec_in took %0d records with vec_out held, expected %0d", what, taken, expected));
-    if (vec_in_valid !== 1'b1) fail($sformatf("%s: no vec_in record on offer after the stall", what));
-    if (vec_in_ready !== 1'b0) fail($sformatf("%s: vec_in_ready is %b after the stall", what, vec_in_ready));
+      fail($sformatf("%s: vec_in took %0d records with vec_out held after %0d block rows, expected %0d", what, taken,
+                     done, expected));
+    if (expected < blocks && vec_in_valid !== 1'b1) fail($sformatf("%s: no vec_in record on offer after the stall", what));
+    if (vec_in_valid === 1'b1 && vec_in_ready !== 1'b0)
+      fail($sformatf("%s: vec_in_ready is %b after the stall", what, vec_in_ready));
   endtask
 
   function automatic void set_stream_gaps(int percent, int longest);
@@ -1480,17 +1523,22 @@ module midleton_me_tb;
     if (name == "fastpan") vec_out_stall_percent = 10;
     if (name == "occlusion") begin
       int taken_before;
+      int first;
+      int rows_done [4] = '{0, 2, 3, 4};
 
-      // field store intake with vec_out held, inputs without gaps
+      // field store intake at each step, inputs without gaps in the forward pass
       taken_before = in_transfers[VEC_IN];
-      vec_out_hold = 1;
+      first = out_count;
+      vec_out_stop_entry = first;
+      vec_out_stop_record = 0;
       start_case(name, 1);
-      check_held_intake(taken_before, name);
-
+      foreach (rows_done[i]) check_held_intake(first, rows_done[i], taken_before, {name, " forward"});
       set_stream_gaps(10, 3);
+      foreach (rows_done[i]) check_held_intake(first + 1, rows_done[i], taken_before + blocks, {name, " backward"});
+
+      vec_out_stop_entry = -1;
       vec_out_stall_percent = 10;
       vec_out_after_valid = 1;
-      vec_out_hold = 0;
       finish_case(name, 1);
     end else begin
       run_case(name, 1);
@@ -1767,6 +1815,7 @@ module midleton_me_tb;
     #(core_period * 0.4);
     core_rst_n = 1;
     if (out_entry != row) fail($sformatf("short core reset: pass entry %0d ended before the reset", row));
+    check_core_stretch();
 
     wait_passes(done_before + 1, 3 * pass_limit());
     check_status_after(1, case_bwd[1], "after a short core reset");
@@ -1775,6 +1824,24 @@ module midleton_me_tb;
     drain_luma();
     $display("plane frame %0d cut after %0d of %0d words", frame, plane_frame_taken[frame],
              frame_words[frame % luma_frames]);
+  endtask
+
+  task automatic check_core_stretch();
+    longint limit;
+    int stretch;
+    limit = core_cycle + 2000;
+    while (core_ready_edge < 0 && core_cycle < limit) @(posedge core_clk);
+    if (core_pulse_edges != 1) fail($sformatf("short core reset: %0d edges saw the pulse, not one", core_pulse_edges));
+    if (core_ready_delay < 0) begin
+      fail("no stream ready rose after a long core reset, so the stretch cannot be measured");
+    end else if (core_ready_edge < 0) begin
+      fail("no stream ready rose within 2000 cycles of a short core reset");
+    end else begin
+      stretch = int'(core_ready_edge - core_reset_edge) - core_ready_delay;
+      $display("core reset held %0d cycles after a one-edge pulse (first ready %0d cycles after the reset, %0d after a long one)",
+               stretch, core_ready_edge - core_reset_edge, core_ready_delay);
+      if (stretch < 32) fail($sformatf("core reset held only %0d cycles after a one-edge pulse, not 32", stretch));
+    end
   endtask
 
   // fabric reset alone, in a pass and between passes
@@ -1856,27 +1923,45 @@ module midleton_me_tb;
   endtask
 
   // SHORT FABRIC RESET
-  // One edge catches the pulse, and the logic stays in reset for 12 cycles
-  // from the second edge. An access whose address phase is the twelfth of
-  // them is refused, and every register comes back at its reset value.
-  task automatic test_short_fabric_reset();
-    ahb_write(IRQ_ENABLE, 32'h1 << EVENT_PASS_DONE);
-    ahb_write(SEED, 32'h0000_1234);
-    fabric_cycles(2);
-    if (ahb_irq !== 1'b1) fail("irq low with PASS_DONE set and enabled");
+  // One edge catches each pulse, and the logic stays in reset for 12 cycles
+  // from the second edge. A write is addressed in the first, second and
+  // later cycles of the reset, one pulse each, until one is answered OKAY.
+  // Every write up to the twelfth cycle must be refused and leave SEED alone.
+  task automatic short_fabric_pulse();
     @(posedge fabric_clk);
     #(fabric_period * 0.3);
     fabric_rst_n = 0;
     @(posedge fabric_clk);
     #(fabric_period * 0.3);
     fabric_rst_n = 1;
-    fabric_cycles(12);
-    #(fabric_in_delay);
-    transfer_clear();
-    transfer_add(1, SEED, 32'h0000_5555);
-    ahb_run(1);
-    if (!transfer_error[0]) fail("write addressed in a stretched fabric reset got OKAY");
-    fabric_cycles(8);
+  endtask
+
+  task automatic test_short_fabric_reset();
+    int refused;
+    bit okay;
+    ahb_write(IRQ_ENABLE, 32'h1 << EVENT_PASS_DONE);
+    ahb_write(SEED, 32'h0000_1234);
+    fabric_cycles(2);
+    if (ahb_irq !== 1'b1) fail("irq low with PASS_DONE set and enabled");
+    refused = 0;
+    okay = 0;
+    for (int cycle = 1; cycle <= 16 && !okay; cycle++) begin
+      short_fabric_pulse();
+      fabric_cycles(cycle);
+      #(fabric_in_delay);
+      transfer_clear();
+      transfer_add(1, SEED, 32'h0000_5555);
+      ahb_run(1);
+      okay = !transfer_error[0];
+      if (!okay) refused = cycle;
+      fabric_cycles(16);
+      if (!okay) expect_reg(SEED, 32'hFFFF_FFFF, SEED_RESET, $sformatf("SEED after a write refused in reset cycle %0d", cycle));
+    end
+    $display("fabric reset refused accesses for %0d cycles after a one-edge pulse", refused);
+    if (refused < 12)
+      fail($sformatf("write addressed in cycle %0d of a stretched fabric reset got OKAY", refused + 1));
+    short_fabric_pulse();
+    fabric_cycles(16);
     expect_reset_values("after a short fabric reset");
   endtask
 
@@ -1972,8 +2057,8 @@ module midleton_me_tb;
     if (plane_frame_taken[frame] != 0) fail($sformatf("frame %0d, whose sof pixel came in reset, was not dropped", frame));
 
     // A pulse that one edge catches holds the video side in reset for eight
-    // cycles, so a sof pixel sampled at the ninth edge after the fall is
-    // dropped with its frame.
+    // cycles from the second edge, so a sof pixel sampled at the tenth edge
+    // after the fall, in the last of them, is dropped with its frame.
     frame = luma_frame_next();
     plane_cut_until(frame + 1);
     @(posedge vid_clk);
@@ -1982,7 +2067,7 @@ module midleton_me_tb;
     @(posedge vid_clk);
     #(vid_period * 0.35);
     vid_rst_n = 1;
-    vid_cycles(6);
+    vid_cycles(7);
     #(vid_period * 0.1);
     luma_gap_percent = 0;
     luma_run = 1;
@@ -2194,6 +2279,62 @@ module midleton_me_tb;
     ahb_write(CTRL, 32'h1);
     wait_passes(8, pass_limit());
     check_status_after(8, 1, "after ENABLE was cleared in a pass");
+
+    test_passes_apart();
+  endtask
+
+  // PASS NUMBERS APART
+  // Each stream starts lead passes after the first number, so the streams
+  // behind deliver passes that the others never send. Every sof comparison
+  // that finds numbers apart drops the sof words of the streams behind, and
+  // the streams meet at the pass of the one furthest ahead, which is the
+  // first that all three deliver and must match the model. The passes that
+  // are dropped carry the other pass of the case, with the direction of the
+  // one that runs, so that only their numbers tell them apart.
+  task automatic passes_apart(int lead_cur, int lead_ref, int lead_vec_in);
+    int lead [3];
+    int furthest;
+    int pass;
+    int done_before;
+    string what;
+    lead = '{lead_cur, lead_ref, lead_vec_in};
+    furthest = 0;
+    foreach (lead[s]) if (lead[s] > furthest) furthest = lead[s];
+    pass = furthest % case_passes;
+    what = $sformatf("cur_rd, ref_rd and vec_in %0d, %0d and %0d passes on", lead_cur, lead_ref, lead_vec_in);
+    clear_events();
+    done_before = passes_done;
+    for (int k = 0; k < furthest; k++) begin
+      add_pass((pass + 1) % case_passes);
+      for (int s = 0; s < 3; s++) entry_streams[entry_count - 1][s] = lead[s] <= k;
+      entry_bwd_given[entry_count - 1] = 1;
+      entry_bwd[entry_count - 1] = '{case_bwd[pass], case_bwd[pass]};
+      out_skipped[out_count - 1] = 1;
+    end
+    add_pass(pass);
+    wait_passes(done_before + 1, pass_limit());
+    fabric_cycles(20);
+    expect_reg(EVENTS, 32'hFFFF_FFFF, (32'h1 << EVENT_PASS_DONE) | (32'h1 << EVENT_PASS_MISMATCH), {what, ": EVENTS"});
+  endtask
+
+  task automatic test_passes_apart();
+    load_case("small");
+    check_id();
+    configure(1);
+    for (int offset = 2; offset <= 6; offset++) begin
+      // each stream behind the other two
+      passes_apart(0, offset, offset);
+      passes_apart(offset, 0, offset);
+      passes_apart(offset, offset, 0);
+
+      // one stream ahead of the other two
+      passes_apart(offset % 3 == 0 ? offset : 0, offset % 3 == 1 ? offset : 0, offset % 3 == 2 ? offset : 0);
+    end
+
+    // all three apart
+    passes_apart(0, 2, 5);
+    passes_apart(6, 0, 3);
+    check_status_after(passes_done, case_bwd[out_pass[out_count - 1]], "after pass numbers apart");
   endtask
 
   // irq is sampled just after the edge that ends a write's data phase, where
