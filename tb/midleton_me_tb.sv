@@ -2398,6 +2398,19 @@ module midleton_me_tb;
     expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after the core reset in a luma frame");
   endtask
 
+  // LEFT-NEIGHBOUR LOOP IN STATUS
+  // The steps of the loop take 13 cycles, 14 with a bank conflict, and its
+  // bound is 16. Blocks held back by a stall are left out of LOOP_MAX, so
+  // stalls must not raise it, and a run with blocks back to back must set it.
+  task automatic check_loop_max(string what);
+    logic [31:0] status;
+    fabric_cycles(40);
+    read_status(status);
+    $display("%s: STATUS.LOOP_MAX %0d", what, status[15:8]);
+    if (status[15:8] < 13 || status[15:8] > 16)
+      fail($sformatf("%s: STATUS.LOOP_MAX %0d, expected 13 to 16", what, status[15:8]));
+  endtask
+
   // MAIN
   int watchdog_us;
   int seed;
@@ -2507,6 +2520,12 @@ module midleton_me_tb;
       "registers": test_registers();
       "luma": test_luma();
       default: fail({"unknown test ", test_name});
+    endcase
+
+    // more checks on what some runs leave behind
+    case (test_name)
+      "workload", "stalls": check_loop_max(test_name);
+      default: ;
     endcase
 
     core_cycles(50);
