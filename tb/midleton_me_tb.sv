@@ -683,6 +683,7 @@ module midleton_me_tb;
   bit idle_noise = 0;                       // random sideband and data while valid is low
   bit bwd_noise = 0;                        // random bwd and pass number on words without sof
   bit field_noise = 0;                      // random record bits 63:16 on vec_in
+  int stray_pair_entry = -1;                // entry whose stray sof word on cur_rd has a second one behind it
 
   function automatic bit stream_ready(int stream);
     case (stream)
@@ -723,6 +724,7 @@ module midleton_me_tb;
         in_number[stream] = entry_number[entry][stream];
       end
       if (word != 0 && word == entry_stray[entry][stream]) in_sof[stream] = 1;
+      if (entry == stray_pair_entry && stream == CUR && word == entry_stray[entry][stream] + 1) in_sof[stream] = 1;
     end
     in_valid[stream] = 1;
   endfunction
@@ -2411,6 +2413,68 @@ module midleton_me_tb;
       fail($sformatf("%s: STATUS.LOOP_MAX %0d, expected 13 to 16", what, status[15:8]));
   endtask
 
+  // STRAY SOF WORDS BACK TO BACK
+  // Two stray sof words on cur_rd in consecutive core cycles give two FRAMING
+  // pulses 0.94 ns apart, and the fabric side must still report them. vec_in
+  // holds back its sof word, and releasing it at a chosen phase of the fabric
+  // clock starts the pass, so that each trial meets the fabric clock at its
+  // own phase. Words 3 and 4 of cur_rd carry the stray sof bits, and a trial
+  // in which they were not taken back to back tests nothing, so it fails.
+  longint cur_sof_cycle [2];
+  realtime cur_sof_phase;
+
+  always @(posedge core_clk) begin
+    if (cur_rd_valid === 1'b1 && cur_rd_ready === 1'b1 && cur_rd_sof === 1'b1) begin
+      cur_sof_cycle[0] = cur_sof_cycle[1];
+      cur_sof_cycle[1] = core_cycle;
+      cur_sof_phase = $realtime - last_fabric_edge;
+    end
+  end
+
+  function automatic real phase_distance(real phase, real target);
+    real distance;
+    distance = phase > target ? phase - target : target - phase;
+    return distance > fabric_period / 2 ? fabric_period - distance : distance;
+  endfunction
+
+  task automatic test_framing_pairs(int trials);
+    int done_before;
+    int taken_cur;
+    int taken_ref;
+    real target;
+    longint limit;
+    for (int trial = 0; trial < trials; trial++) begin
+      clear_events();
+      done_before = passes_done;
+      taken_cur = in_transfers[CUR];
+      taken_ref = in_transfers[REF];
+      in_hold[VEC_IN] = 1;
+      add_pass(trial % 2);
+      entry_stray[entry_count - 1][CUR] = 3;
+      stray_pair_entry = entry_count - 1;
+      limit = core_cycle + 2000;
+      while ((in_transfers[CUR] == taken_cur || in_transfers[REF] == taken_ref) && core_cycle < limit)
+        @(posedge core_clk);
+      if (core_cycle >= limit) fail($sformatf("stray sof pair %0d: the sof words of cur_rd and ref_rd were not taken", trial));
+      core_cycles(10);
+
+      target = trial * fabric_period / trials;
+      do @(posedge core_clk); while (phase_distance($realtime - last_fabric_edge, target) > 0.1);
+      #0.1;
+      in_hold[VEC_IN] = 0;
+
+      wait_passes(done_before + 1, pass_limit());
+      $display("stray sof pair %0d: taken in cycles %0d and %0d, the second %0.3f ns after a fabric edge",
+               trial, cur_sof_cycle[0], cur_sof_cycle[1], cur_sof_phase);
+      if (cur_sof_cycle[1] != cur_sof_cycle[0] + 1)
+        fail($sformatf("stray sof pair %0d was not taken in consecutive cycles", trial));
+      fabric_cycles(20);
+      expect_reg(EVENTS, 32'hFFFF_FFFF, (32'h1 << EVENT_PASS_DONE) | (32'h1 << EVENT_FRAMING),
+                 $sformatf("EVENTS after stray sof pair %0d", trial));
+    end
+    stray_pair_entry = -1;
+  endtask
+
   // MAIN
   int watchdog_us;
   int seed;
@@ -2525,6 +2589,7 @@ module midleton_me_tb;
     // more checks on what some runs leave behind
     case (test_name)
       "workload", "stalls": check_loop_max(test_name);
+      "registers": test_framing_pairs(4);
       default: ;
     endcase
 
