@@ -1,0 +1,252 @@
+Mutant draws 1 and 2
+====================
+
+The mutants check draws 30 mutants over the whole RTL and 20 more in control
+logic, and the bench must catch 26 and 14 of them. The default draw has
+passed since run 14. Two other draws (``--seed 1`` and ``--seed 2``) of the
+bench as it stood at commit ec74654 left survivors, and the draw of seed 2
+failed its first bar. A repeat of that draw at ec74654 gave the same result:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 543 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Between them the two draws left nine survivors. We read each one in the RTL
+to find what it changes, and then in the specification to find whether that
+change can be seen at the ports or in the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Change
+     - Result
+   * - 2, all
+     - 2
+     - reset value of ``last_vx`` bit 0 inverted (candidate unit)
+     - stays, reset value never read
+   * - 2, all
+     - 4
+     - ``below_ready`` held at 1 between reads (field store)
+     - stays, no read moves
+   * - 2, all
+     - 6
+     - ``loop_count == 1`` inverted in ``loop_tight`` (block sequencer)
+     - caught by ``test=workload``
+   * - 2, all
+     - 18
+     - fabric reset of ``core_up_last`` removed (settings crossing)
+     - stays, edge case the specification leaves open
+   * - 2, all
+     - 24
+     - ``pending`` stuck at 0 in the ``PASS_DONE`` toggle
+     - stays, never set for this event
+   * - 2, control
+     - 92
+     - reset value of ``queue_slot`` bit 1 inverted (candidate unit)
+     - stays, reset value never read
+   * - 2, control
+     - 102
+     - core reset of ``collect`` removed (field store)
+     - stays, reset value never read
+   * - 1, control
+     - 104
+     - hold window ignored in the ``FRAMING`` toggle
+     - caught by ``test=registers``
+   * - 1, control
+     - 107
+     - ``lookup_valid`` stuck at 1 (field store)
+     - stays, latency only
+
+New checks
+----------
+
+``STATUS.LOOP_MAX`` must now read 13 to 16 after the workload and after the
+stalls run. The steps of the left-neighbour loop add up to 13 cycles, 14 with
+a bank conflict, against a bound of 16 (*Midleton-ME specification*,
+Schedule). ``LOOP_MAX`` counts only the blocks that followed their left
+neighbour without a stall (*Midleton-ME interface*, Registers), so a run with
+blocks back to back must set it and stalls must not raise it. The old check
+was only an upper bound on the workload. The design reads 13 in both runs.
+Mutant 6 records the stalled blocks instead of the others. It read 0 on the
+workload and 232 after the stalls run.
+
+A stray ``sof`` bit sets ``FRAMING`` on any word of a pass but the first
+(*Midleton-ME interface*, Passes). The toggle synchronizer of an event holds
+each level for 8 core cycles and merges the pulses that come in that time.
+Mutant 104 toggles on every pulse, so two pulses one core cycle apart make a
+level that lasts 0.94 ns, and the fabric clock at 2.5 ns can miss it. The
+registers run now ends with four passes in which words 3 and 4 of ``cur_rd``
+carry ``sof``. ``EVENTS`` is cleared before each pass and must read
+``PASS_DONE`` and ``FRAMING`` after it. ``vec_in`` holds its ``sof`` word back
+and is released on the core edge nearest a chosen phase of ``fabric_clk``, so
+the pass starts at a known phase. A trial fails if the two words were not
+taken in consecutive cycles, because it would then test nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Second stray word after a fabric edge
+     - Design
+     - Mutant 104
+   * - 0
+     - 2.480 ns
+     - ``FRAMING`` set
+     - set
+   * - 1
+     - 0.528 ns
+     - set
+     - clear
+   * - 2
+     - 1.343 ns
+     - set
+     - clear
+   * - 3
+     - 1.891 ns
+     - set
+     - set
+
+The four phases do not fit in any window of 0.94 ns. Whatever the delay from
+the stray words to the toggle, at least one trial therefore makes a short
+level that no fabric edge samples.
+
+Survivors that stay
+-------------------
+
+None of the remaining survivors changes what the specification defines at
+the ports. We did not add checks for them, because a check would have to pin
+a latency or a reset value that the specification leaves free. To back the
+reading, a scratch copy of the bench (not committed) counted events inside
+the design over all 12 runs. A second copy printed every output at every
+core and fabric edge, and we compared the traces of each mutant with those of
+the same build with no mutant on.
+
+- Mutant 2. ``last_vx`` keeps the winner of the left block. The left and
+  random-left candidates read it only for a block that is not the first of
+  its row and whose left winner is already in, and that winner wrote it in
+  its result cycle. A core reset aborts the pass, and the next pass starts
+  at block (0, 0), whose left vector is (0, 0). The probe saw 26 reads of
+  ``last_vx``, each one after a result of the same pass.
+- Mutant 92. The pass start clears ``queue_slot`` on the same edge that
+  makes the first block valid, and no candidate is queued without a valid
+  block. The probe saw no queue load before a pass start.
+- Mutant 4. With ``below_ready`` held at 1, the temporal vectors are marked
+  valid once ``T(bx, by)`` is in, which is one cycle before ``T(bx, by + 1)``
+  lands. The request queue keeps four candidates in flight ahead of them,
+  so class 5 took its vector at the earliest 33 cycles after it landed, and
+  class 6 took its vector 44 cycles after. A lookup between the two reads
+  would add one cycle, and the occlusion unit makes one lookup a block.
+- Mutant 24. ``pending`` keeps a pulse that comes within 8 core cycles of
+  the last toggle. ``PASS_DONE`` pulses once at the end of a pass, and the
+  next pass takes at least one block of 96 cycles. The probe saw no
+  ``PASS_DONE`` pulse inside the hold window. The same fault in the
+  ``FRAMING`` toggle is what the new pair check catches.
+- Mutant 102. The ``collect`` registers gather eight vectors for each
+  field-store write, filled from lane 0 in block order. Every lane that a
+  row uses is written before its word is, so a reset value can only reach
+  the lanes beyond the last block of a row (``bx >= W``). Lookups clamp
+  ``tx`` to ``W - 1`` and temporal reads use ``bx < W``, so those lanes are
+  never read. The design itself leaves older vectors there. The probe saw
+  16,923 field-store reads, none beyond its row.
+- Mutant 107. The occlusion unit leaves its ``Wait`` phase one cycle
+  earlier. Its datapath recomputes every cycle, and the lookup vector is
+  registered at the end of the first ``Wait`` cycle, so it is already in
+  place in the cycle where the mutant forms the sum. The traces agree with the
+  reading. The records were equal in content and order in the 11 runs with
+  passes. In the runs without random ``vec_out`` stalls (workload, flat,
+  pan, video_reset), every backward record left exactly one cycle earlier
+  and every forward record in the same cycle. The specification gives no
+  latency for a record. Survivor 100 of the default draw (``read_lookup_q``
+  stuck at 1) has the same effect.
+- Mutant 18. ``CORE_RESET`` is the fall of the core reset notice, a
+  two-flop copy of the core domain's reset on ``fabric_clk``. Take edge m as
+  the fabric edge at which the fabric logic leaves reset. The design clears
+  the notice's last value there, so a notice that falls at edge m is not
+  reported. The mutant keeps the value of edge m - 1 and reports it. The
+  two therefore differ only for a core reset that reaches its logic between
+  fabric edges m - 2 and m - 1. The design reports core resets from edge
+  m - 1 on, and the mutant from edge m - 2 on, both inside the last cycles of
+  the fabric reset. The specification sets ``CORE_RESET`` for a core reset
+  that begins while the fabric side is out of reset, and it lets a notice
+  take up to three cycles of the receiving clock (*Midleton-ME interface*,
+  Clocks and resets, Events). It does not place the boundary to the cycle,
+  and a check of it would pin the synchronizer's depth.
+
+With mutants 2, 4, 18, 24, 92 and 102 on, every output was equal to the
+design's at every edge of all 12 runs.
+
+Figures
+-------
+
+Every run below used 6 cores. The "after" runs are at commit cde878e
+(``signoff run --only lock,design,bench,mutants``, with ``coverage`` added for
+the default draw).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before, all
+     - Before, control
+     - After, all
+     - After, control
+   * - default
+     - 30 of 30 (run 14)
+     - 19 of 20 (run 14)
+     - 30 of 30, 100%
+     - 19 of 20, 95%
+   * - seed 1
+     - 30 of 30
+     - 18 of 20, 90%
+     - 30 of 30, 100%
+     - 19 of 20, 95%
+   * - seed 2
+     - 25 of 30, 83.3% (fail)
+     - 18 of 20, 90%
+     - 26 of 30, 86.7%
+     - 18 of 20, 90%
+
+Coverage does not depend on the draw. The default run gave 100% of lines
+(1,366 of 1,366) and 100% of branches (554 of 554), as run 14 did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - ec74654
+     - cde878e
+   * - runs
+     - 12, all pass
+     - 12, all pass
+   * - simulated time, all runs
+     - 714 us
+     - 738 us
+   * - registers run
+     - 54 us
+     - 78 us
+   * - simulation time reported by sign-off
+     - 26.6 s
+     - 26.3 s (28.3 s in a bench-only run)
+   * - cycles a block (workload)
+     - 96
+     - 96
+
+The simulation times vary by a few seconds with the load on the machine. The
+limit is 40 s for all 12 runs together.
+
+Not checked
+-----------
+
+- The seven survivors listed above stay as weaknesses of the bench. The
+  reasons above come from reading the RTL and from a probe over the bench's
+  own stimulus. They are not proofs over all inputs.
+- The pair check drives its stray words on ``cur_rd`` only, and never three
+  or more in a row. Its phases come from the path between the release of
+  ``vec_in`` and word 3 of ``cur_rd``. The run prints them, but no check
+  holds them apart. A change to that path could bunch them, and mutant 104
+  could then escape while the design still passed.
+- The lower bound of 13 on ``LOOP_MAX`` takes the step table of the
+  schedule as the least loop. A design with a shorter loop would fail it.
