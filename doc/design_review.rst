@@ -152,7 +152,9 @@ the fault.
        ``PASS_MISMATCH`` is set. ``vec_out_pass`` carries the number out.
      - ``core_reset``: streams one pass apart after a reset, three ways,
        then the next pass against the model with its ``vec_out_pass``.
-       ``registers``: numbers seven ahead and eight behind without a reset.
+       ``registers``: numbers seven ahead and eight behind without a reset,
+       and on the ``small`` case each stream two to six passes behind the
+       others, one stream as far ahead, and all three apart.
    * - 14
      - A core reset pulse that the core's synchronizer catches lasts two core
        cycles (1.9 ns) inside. The fabric side, sampling every 2.5 ns, can
@@ -164,7 +166,10 @@ the fault.
        which every other domain samples within three of its own cycles.
      - ``core_reset``, ``fabric_reset`` and ``video_reset``: a reset pulse of
        one clock period, then the settings, the FIFO and the ports checked
-       against the 30 ns stretch.
+       against the 30 ns stretch. The core stretch is measured from the first
+       stream ready, the fabric stretch from writes addressed in each reset
+       cycle in turn, and a ``luma_sof`` in the eighth video reset cycle must
+       be dropped.
    * - 15
      - A 1 us core reset in the middle of a luma frame flushes four words.
        If the plane generator went on packing, the rest of the frame would be

@@ -69,11 +69,6 @@ stays as frozen, at 48.0% utilization after placement.
 What was not checked
 --------------------
 
-- The core stretch is seen by the bench only through the stream readies,
-  which stay low a few cycles past it until a new set arrives. A stretch of
-  27 to 31 cycles would probably pass.
-- Pass numbers two to six apart are not driven, only one apart after a reset
-  and seven ahead with eight behind.
 - The stretch puts an AND gate between the two stages of each reset
   synchronizer, which shortens their settling time a little. The sign-off
   crossings check accepts it with the stretch listed under ``gated_by``.
@@ -87,5 +82,12 @@ What was not checked
   (``--only lock,design,bench,coverage,mutants``). The other survivor
   (``read_lookup_q`` stuck at 1) only makes each backward record leave one
   cycle earlier, a latency that the specification leaves free.
-- The count checks only the first limit of that rule (row 6 waits for block
-  row 2). The later steps are covered by the comparison with the model alone.
+- The count checked only the first limit of that rule. It is now taken at
+  every step for a frame eight block rows high (row 6 after block row 2,
+  row 7 after block row 3), and a copy of the RTL that took row 6 a block
+  row early, which passed every run before, fails it. Rows from 8 on are
+  still checked by the comparison with the model alone.
+- The core stretch, seen before only through the stream readies, and pass
+  numbers two to six apart are now checked. The record "Reset stretch, pass
+  numbers apart and field-store intake in the bench" gives the checks and
+  the copies of the RTL that they failed.
