@@ -185,3 +185,25 @@ taps, fill and decap; area is standard-cell area.
      - 7,803
      - 50,197
      - ``09_rebuild.rst``
+   * - 16
+     - cde878e
+     - function checks, mutant draws 1 and 2 (seed 2: 25 to 26 of 30 caught)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``10_mutant_draws.rst``
+   * - 17
+     - 559500c
+     - function checks, reset stretch, pass numbers apart, field intake
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``11_bench_checks.rst``
