@@ -163,7 +163,7 @@ earlier.
 The bench with both sets of new checks (this record's and
 ``10_mutant_draws.rst``) was then run at 7388822 on the netlists of run 15,
 whose RTL is the same: ``--only gatesim`` passed 24 of 24 items in 732 s.
-The same commit passed ``--only lock,design,bench,coverage,mutants`` on the
+Commit 4a1cbdb, with the same bench, passed ``--only lock,design,bench,coverage,mutants`` on the
 default draw (30 of 30, 19 of 20, 100% and 100%, 24.2 s of simulation).
 
 What was not checked
