@@ -278,6 +278,28 @@ def case_small(lanes):
                       Pass(True, second, first)]
 
 
+def case_reach(lanes):
+    # A still texture in which block 19 of rows 1 to 4 has moved by
+    # (-LANES/2, dy), so that it matches only in lane 0 of the centre
+    # candidates. Its window then starts at pixel 7 of a word column, and
+    # that pixel is forced to 1 in plane 8 on the line above the block, which
+    # the search rows with dy below 0 compare.
+    width, height = 24, 6
+    rng = random.Random(2406)
+    reference = texture(rng, width, height)
+    current = [line[:] for line in reference]
+    bx, vx = 19, -(lanes // 2)
+    for by, vy in ((1, -3), (2, -1), (3, -6), (4, -4)):
+        reference[8 * by - 1][8 * bx + vx] |= 1
+        for y in range(8 * by, 8 * by + 8):
+            for x in range(8 * bx, 8 * bx + 8):
+                current[y][x] = reference[y + vy][x + vx]
+    settings = model.Settings(width, height, lanes)
+    current = model.Frame.from_pixels(width, height, current)
+    reference = model.Frame.from_pixels(width, height, reference)
+    return settings, [Pass(False, current, reference, zero_field(width, height))]
+
+
 def luma_stream():
     """Three frames of 100, 150 and 128 pixels a line. A sof arrives after
     30 pixels of an unfinished line, whose partial word is dropped."""
@@ -313,6 +335,7 @@ CASES = {
     "narrow": case_narrow,
     "broad": case_broad,
     "small": case_small,
+    "reach": case_reach,
 }
 
 

@@ -1546,6 +1546,7 @@ module midleton_me_tb;
       run_case(name, 1);
     end
     if (name == "fastpan") run_case("wide", 1);
+    if (name == "pan") run_case("reach", 1);
   endtask
 
   // random stalls, junk words and noise on every stream
