@@ -250,3 +250,178 @@ Not checked
   could then escape while the design still passed.
 - The lower bound of 13 on ``LOOP_MAX`` takes the step table of the
   schedule as the least loop. A design with a shorter loop would fail it.
+
+Draw 3
+------
+
+A third draw (``--seed 3``) of the bench at commit 58946eb failed its first
+bar, in a run that we did not repeat:
+
+::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught
+
+It left five survivors in the whole-RTL draw and four in the control draw.
+We read each one in the RTL and then in the specification, in the same way as
+for draws 1 and 2, and we took first the four that looked most likely to
+reach the ports (111, 6, 4 and 1).
+
+Mutant 1 drops bank 1 from bit 7 of the first word of line shifter B. Bit 7
+is pixel ``64c + 7`` of plane 8, and it reaches the window only when the
+window starts within pixels 0 to 7 of column ``c``. Path B carries lines 0,
+1, 3 and 5 and lines 16 to 18 of a candidate, and only the lines whose slot
+puts column ``c`` in bank 1 are hit. The specification defines the winner's
+cost in every record, so a wrong reference pixel is visible whenever the
+winning lane reads it. The scenes of the bench are random textures, in which
+the winner almost never sits in lane 0 of a centre candidate.
+
+The model now writes a case ``reach`` (24 x 6 blocks, one forward pass) that
+the ``pan`` run takes after its own case. It is a still texture in which
+block 19 of rows 1 to 4 has moved by (-17, dy) with dy of -3, -1, -6 and -4.
+That vector is lane 0 of every candidate centred on (0, 0), and the window
+then starts at pixel 135, which is pixel 7 of word column 2. Line ``8by - 1``
+is line 5 of the candidate and lies in bank 1 for that column, so the case
+sets the reference pixel (135, ``8by - 1``) to 1 in plane 8. The model gives
+(-17, dy) at cost 0 and class 0 on the four blocks. A copy of the RTL outside
+the repository with mutant 1 built in failed the ``pan`` run on exactly
+those four records:
+
+::
+
+    ERROR 39170.661 ns [pan] pass entry 2 (pass 0) record 43:
+        expected 000100130000fdef vx -17 vy -3 cost 0 occ 0 bwd 0 class 0 bx 19 by 1 rsv 0/0/0
+        got      000100130001fdef vx -17 vy -3 cost 1 occ 0 bwd 0 class 0 bx 19 by 1 rsv 0/0/0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Change
+     - Result
+   * - 3, all
+     - 1
+     - bank 1 dropped from bit 7 of the first word of line shifter B
+     - caught by ``test=pan`` (case ``reach``)
+   * - 3, all
+     - 4
+     - ``write_occlusion`` stuck at 1 in ``set_written`` (register file)
+     - stays, latency of the settings transfer only
+   * - 3, all
+     - 6
+     - bit 0 of the loader's bank decode stuck at 1 (current store)
+     - stays, ``cur_rd_ready`` timing only
+   * - 3, all
+     - 14
+     - core reset of ``write_pending`` removed (field store)
+     - stays, the write it leaves lands before the next pass rewrites it
+   * - 3, all
+     - 23
+     - first stage of the ``PASS_MISMATCH`` synchronizer inverted
+     - stays, polarity only
+   * - 3, control
+     - 98
+     - ``~rst_n`` removed from the clock gate of search stage 1
+     - stays, reset value never read
+   * - 3, control
+     - 100
+     - reset value of ``block_bx`` bit 1 inverted (candidate unit)
+     - stays, reset value never read
+   * - 3, control
+     - 111
+     - enable of the row-above address gate inverted
+     - stays, the addresses are the same at every read
+   * - 3, control
+     - 113
+     - ``src_pulse`` stuck at 0 in ``send`` of the ``PASS_DONE`` toggle
+     - stays, one core cycle of latency only
+
+Survivors of draw 3 that stay
+-----------------------------
+
+These reasons come from reading the RTL against the specification. Unlike
+draw 2, we made no probe or trace comparison for them.
+
+- Mutant 111. With the enable inverted, the row-above addresses load on
+  every cycle except the one that starts a read. ``read_bx`` and
+  ``read_parity`` come from the block context, which changes only on the
+  edge that also sets ``queue_zero``, and a read cannot start while
+  ``queue_zero`` is set. The addresses therefore load the new block's values
+  in the cycle before the read starts and hold them through every grant.
+- Mutant 6. When the loader reads bank 1 or 2, the mutant also marks bank 0
+  as busy. The bank-0 read is not used, and the only effect is that a word
+  bound for bank 0 waits on ``cur_rd`` during those eight cycles. The
+  interface lets ``ready`` fall at any time, and the store is filled one
+  block row ahead, so no block waited for it in any run.
+- Mutant 4. ``set_written`` held at 1 keeps the settings handshake running
+  all the time. Each set carries the register values, so the core copy ends
+  with the last values written, as the interface requires. A write now waits
+  for the set in flight, which adds up to one handshake of latency, and the
+  interface gives no bound for that latency.
+- Mutant 14. ``write_pending`` can only be high across a core reset for the
+  cycle or two before its grant. After the reset it writes the cleared
+  collect word to address 0, and the next pass writes field row 0 there
+  before any lookup may read it, since lookups wait for ``rows_loaded``.
+- Mutant 23. The synchronizer has no reset, so the inverted stage turns the
+  level over and gives one extra edge in the first fabric cycles after power
+  up. That edge falls inside the fabric reset, which lasts at least 12
+  cycles and clears ``EVENTS``. Every later toggle makes the same edge as in
+  the design.
+- Mutant 98. The registers of search stage 1 (the row data and the lane
+  counts) have no reset, and the mutant only stops their clock during a
+  reset. They load in every cycle in which ``stage_valid[0]`` is set, and
+  stage 2 takes them only in the next cycle, under ``stage_valid[1]``, which
+  is reset on the free clock.
+- Mutant 100. ``block_bx`` is set to 0 at every pass start, on the same
+  edge that makes the first block valid, and nothing reads it before that.
+- Mutant 113. ``pending`` still takes the pulse, so the toggle is made one
+  core cycle later. Events may take about 8 ``fabric_clk`` cycles to reach
+  ``EVENTS`` (*Midleton-ME interface*, Events), and a check of one core
+  cycle would pin the synchronizer.
+
+Figures of draw 3
+-----------------
+
+The "after" run is ``signoff run --only lock,design,bench,mutants --seed 3``
+with 8 cores at commit 1885972. The "before" figures come from the earlier run
+of the same draw on the bench at 58946eb, which we did not repeat.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 493 s
+            all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+            control: 80 % (at least 70), 16 of 20 caught (3 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 58946eb
+     - 1885972
+   * - draw 3, all
+     - 25 of 30, 83.3% (fail)
+     - 26 of 30, 86.7%
+   * - draw 3, control
+     - 16 of 20, 80%
+     - 16 of 20, 80%
+   * - bench runs
+     - 12, all pass
+     - 12, all pass
+   * - simulation time reported by sign-off
+     - not measured here
+     - 28.1 s (bench-only run with 6 cores), 28.2 s (draw 3 run)
+   * - ``pan`` run, simulated
+     - not recorded
+     - 48 us
+   * - cycles a block (workload)
+     - 96
+     - 96
+
+Not checked in draw 3
+---------------------
+
+- The eight survivors that stay rest on reading alone, with no probe.
+- The ``reach`` case aims at one bit. It covers word column 2 and the one
+  path-B line that puts that column in bank 1. The other bits of the bank
+  select in both line shifters are still reached only by the random scenes.
+- The mutated copy of the RTL was run on ``test=pan`` only.
