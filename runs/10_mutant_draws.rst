@@ -358,9 +358,10 @@ draw 2, we made no probe or trace comparison for them.
   with the last values written, as the interface requires. A write now waits
   for the set in flight, which adds up to one handshake of latency, and the
   interface gives no bound for that latency.
-- Mutant 14. ``write_pending`` can only be high across a core reset for the
-  cycle or two before its grant. After the reset it writes the cleared
-  collect word to address 0, and the next pass writes field row 0 there
+- Mutant 14. ``write_pending`` is high only from the last record of a word
+  to the grant of its write, which waits behind the lookups. If a core reset
+  comes in that time, the mutant keeps it and writes the cleared collect
+  word to address 0, and the next pass writes field row 0 there
   before any lookup may read it, since lookups wait for ``rows_loaded``.
 - Mutant 23. The synchronizer has no reset, so the inverted stage turns the
   level over and gives one extra edge in the first fabric cycles after power
