@@ -418,6 +418,12 @@ of the same draw on the bench at 58946eb, which we did not repeat.
      - 96
      - 96
 
+The default draw was run again at fce2a22, whose bench is that of 1885972
+(``--only lock,design,bench,coverage,mutants`` with 8 cores). It still passes
+with the figures of run 14: 30 of 30 and 19 of 20 mutants, with survivor 100
+(``read_lookup_q`` stuck at 1) as before, and 100% of lines (1,366) and of
+branches (554). That run reported 29.6 s of simulation.
+
 Not checked in draw 3
 ---------------------
 
