@@ -207,3 +207,14 @@ taps, fill and decap; area is standard-cell area.
      - n/a
      - n/a
      - ``11_bench_checks.rst``
+   * - 18
+     - 1885972
+     - function checks, mutant draw 3 (25 to 26 of 30 caught)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``10_mutant_draws.rst``

@@ -36,7 +36,7 @@ Figures come from the runs named in `runs/README.rst`, at the commit given.
 | Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check and sign-off | run 13, fe19ca2 |
 | Static IR drop | 2.5% per rail at the bump feeds | 1.98% VDD, 1.34% VSS | run 13, fe19ca2 |
 | DRC and LVS | clean | 0 DRC, LVS clean | run 13, fe19ca2 |
-| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 95% (control) on the default draw; other draws 100% and 95% (seed 1), 86.7% and 90% (seed 2) | runs 16 and 17, cde878e and 559500c |
+| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 95% (control) on the default draw; other draws 100% and 95% (seed 1), 86.7% and 90% (seed 2), 86.7% and 80% (seed 3) | runs 16 to 18, cde878e, 559500c and 1885972 |
 
 ## Using the repository
 
