@@ -424,6 +424,9 @@ with the figures of run 14: 30 of 30 and 19 of 20 mutants, with survivor 100
 (``read_lookup_q`` stuck at 1) as before, and 100% of lines (1,366) and of
 branches (554). That run reported 29.6 s of simulation.
 
+The bench with the ``reach`` case, at 29238d4, also passed ``--only gatesim``
+on the netlists of run 15, whose RTL is the same: 24 of 24 items in 759 s.
+
 Not checked in draw 3
 ---------------------
 
