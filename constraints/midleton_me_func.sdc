@@ -71,11 +71,18 @@ set_input_delay {*}$outside -max 470 [get_ports vec_out_ready]
 set_input_delay {*}$outside -min 0 [get_ports vec_out_ready]
 
 # scan chains 0 to 13
-# Scan ports have no functional budget, so they get the whole period here; shift mode holds them to 4 ns
+# In functional mode the scan ports get 40% of their clock's period outside the block,
+# the share that shift mode gives them (4 ns of 10 ns): 375 ps of core_clk
+set core_scan_in {}
+set core_scan_out {}
 for {set chain 0} {$chain < 14} {incr chain} {
-  set_input_delay {*}$outside 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
+set_input_delay {*}$outside -max 375 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 375 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
 
 # VID_CLK INTERFACES
 set outside [at_mean_arrival vid_clk]
@@ -84,9 +91,11 @@ set outside [at_mean_arrival vid_clk]
 set_input_delay {*}$outside -max 1500 [get_ports {luma_valid luma_sof luma_eol luma_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {luma_valid luma_sof luma_eol luma_data[*]}]
 
-# scan chain 14
-set_input_delay {*}$outside 0 [get_ports {scan_in[14]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[14]}]
+# scan chain 14: 40% of vid_clk outside the block
+set_input_delay {*}$outside -max 1500 [get_ports {scan_in[14]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$outside -max 1500 [get_ports {scan_out[14]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[14]}]
 
 # FABRIC_CLK INTERFACES
 set outside [at_mean_arrival fabric_clk]
@@ -99,9 +108,11 @@ set_input_delay {*}$outside -min 0 $ahb_in
 set_output_delay {*}$outside -max 1100 $ahb_out
 set_output_delay {*}$outside -min 0 $ahb_out
 
-# scan chain 15
-set_input_delay {*}$outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[15]}]
+# scan chain 15: 40% of fabric_clk outside the block
+set_input_delay {*}$outside -max 1000 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 1000 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # SCAN ENABLE
 if {$scan_en_free} {

@@ -78,6 +78,12 @@ input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.1]
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
@@ -91,3 +97,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"
+max = 53789
