@@ -378,3 +378,10 @@ Clock tree
   are padded to the core tree's mean arrival.
 - ``scan_en`` is buffered and timed like data, and the scan ports in shift mode
   are held to 4 ns each way.
+- In functional mode ``scan_en`` is held at 0, and ``scan_in`` and
+  ``scan_out`` keep 40% of their chain's clock period outside the block, the
+  share that shift mode gives them: 375 ps of ``core_clk`` for chains 0 to 13,
+  1.5 ns of ``vid_clk`` for chain 14 and 1.0 ns of ``fabric_clk`` for chain 15,
+  with a minimum of 0. The chip level must meet those budgets on the scan
+  ports in both modes, because a functional-mode timing run sees the scan
+  paths as ordinary port paths.
