@@ -35,7 +35,7 @@ include scripts/scan.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo handoff signoff ci clean
+.PHONY: hold-report hold-report-demo hold-bare-check cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo handoff signoff ci clean
 
 # CELL LIST
 cells: $(CELLS_DIR)/approved.txt
@@ -156,6 +156,57 @@ doc/images/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def $(call stamp,flow/layo
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(FLOW_LEFS)' DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/layout_picture.tcl
+
+# HOLD BUFFERS
+# Each hold buffer chain of a routed database with the worst hold path
+# through it, in one session a corner for the flow's view and each mode, then
+# classed by endpoint, by start and by the mode that needs it. A buffer that
+# cannot be classed, or a count other than the flow's, fails the report.
+HOLD_DIR      ?= build/hold
+HOLD_ODB      ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_SPEF     ?= $(FLOW_RESULTS)/6_final.spef
+HOLD_FIGURES  ?= $(FLOW_REPORTS)/6_final_figures.txt
+HOLD_EXPECTED ?=
+HOLD_MARGIN   := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+HOLD_TABLES   := $(foreach mode,flow func shift,$(foreach corner,fast slow,$(HOLD_DIR)/$(mode)_$(corner).tsv))
+
+$(HOLD_DIR)/%.tsv: $(HOLD_ODB) $(HOLD_SPEF) $(call stamp,flow/hold_buffers.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	@mkdir -p $(@D)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  if [ $$corner = slow ]; then libs='$(SS_LIBS) $(MACRO_LIBS)'; else libs='$(FF_LIBS) $(MACRO_LIBS)'; fi; \
+	  if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); else sdc=$(FUNC_SDC); fi; \
+	  echo "hold buffer chains, $$mode view at the $$corner corner, log in $(HOLD_DIR)/$*.log"; \
+	  ODB_FILE=$(HOLD_ODB) SPEF_FILE=$(HOLD_SPEF) LIB_FILES="$$libs" MODE=$$mode SDC_FILE=$$sdc OUT_FILE=$@ \
+	    $(PNR_EXE) -no_init -exit flow/hold_buffers.tcl > $(HOLD_DIR)/$*.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(HOLD_DIR)/$*.log | tail -5; rm -f $@; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+hold-report: $(HOLD_TABLES) $(call stamp,scripts/hold_report.py)
+	$(PYTHON) scripts/hold_report.py --dir $(HOLD_DIR) --margin $(HOLD_MARGIN) \
+	  $(if $(HOLD_EXPECTED),--expected $(HOLD_EXPECTED),--figures $(HOLD_FIGURES)) \
+	  --out $(HOLD_DIR)/hold_report.txt --chains $(HOLD_DIR)/chains.tsv
+
+# The estimate of a chain's bare slack, against the slack with every 20th
+# chain taken out, on placement estimates at the fast corner
+hold-bare-check: $(HOLD_DIR)/flow_fast.tsv $(call stamp,flow/hold_bare_check.tcl)
+	ODB_FILE=$(HOLD_ODB) LIB_FILES='$(FF_LIBS) $(MACRO_LIBS)' PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  SDC_FILE=$(FUNC_SDC) CHAIN_TABLE=$< SAMPLE_STEP=20 OUT_FILE=$(HOLD_DIR)/bare_check.tsv \
+	  $(PNR_EXE) -no_init -exit flow/hold_bare_check.tcl > $(HOLD_DIR)/bare_check.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(HOLD_DIR)/bare_check.log | tail -5; exit 1; }
+	awk -F'\t' 'NR > 1 && $$5 != "kept" { n++; d = $$5 - $$4; s += d; if (d < -3) low++; if (d > 3) high++ } \
+	  NR > 1 && $$5 == "kept" { kept++ } \
+	  END { printf "chains %d, kept %d, mean of removed minus estimate %.2f ps, below by over 3 ps %d, above by over 3 ps %d\n", \
+	    n, kept, s / n, low, high }' $(HOLD_DIR)/bare_check.tsv
+
+# The report must fail on chain tables in which one chain has no hold path.
+hold-report-demo:
+	@mkdir -p $(DEMO_DIR)
+	$(PYTHON) scripts/hold_report.py --dir tests/cases/hold_untimed --margin 10 --expected 3 \
+	  --out $(DEMO_DIR)/hold_untimed.txt --chains $(DEMO_DIR)/hold_untimed.tsv > $(DEMO_DIR)/hold_untimed.log 2>&1; \
+	  status=$$?; cat $(DEMO_DIR)/hold_untimed.log; \
+	  if [ $$status -ne 1 ] || ! grep -q 'has no hold path in the flow view' $(DEMO_DIR)/hold_untimed.log; then \
+	    echo "hold-report-demo: the report did not fail on an untimed chain as it must"; exit 1; fi; \
+	  echo "hold-report-demo: the report failed on the untimed chain, as expected"
 
 # HAND-OFF VIEWS
 # Routed database, GDS, abstract LEF, Liberty of both corners, netlist,
