@@ -71,19 +71,19 @@ def expected_count(args):
 
 
 def without(row):
-    """Slack of the chain's worst path with the chain's own buffers taken out, in ps, or None if untimed."""
+    """Slack of the chain's worst path with every hold buffer on it taken out, in ps, or None if untimed."""
     if not row['timed']:
         return None
-    return row['slack_ps'] - row['chain_delay_ps']
+    return row['slack_ps'] - row['hold_delay_ps']
 
 
-def needed(slack, target, per_buffer, limit):
-    """Buffers of per_buffer delay that bring slack up to target, at most limit."""
+def needed(slack, target, chain):
+    """The chain's buffers that bring its path up to target, in the chain's share of the path's hold delay."""
     if slack is None or slack >= target:
         return 0
-    if per_buffer <= 0:
-        return limit
-    return min(limit, math.ceil((target - slack) / per_buffer))
+    if chain['per_buffer'] <= 0:
+        return chain['buffers']
+    return min(chain['buffers'], math.ceil((target - slack) * chain['share'] / chain['per_buffer']))
 
 
 def median(values):
@@ -158,6 +158,7 @@ def main():
             need = 'none'
         chain['need'] = need
         chain['per_buffer'] = row['chain_delay_ps'] / row['buffers']
+        chain['share'] = row['chain_delay_ps'] / row['hold_delay_ps'] if row['hold_delay_ps'] > 0 else 1.0
         chain['flow_min'] = min(chain['without', 'flow', corner] for corner in CORNERS)
         timed = [value for value in signoff if value is not None]
         chain['signoff_min'] = min(timed) if timed else None
@@ -186,7 +187,7 @@ def main():
 
     head = ['class', 'chains', 'buffers', 'endpoints', 'FF worst', 'FF median', 'SS worst', 'SS median',
             'FF bare worst', 'FF bare median']
-    lines += ['By endpoint (flow view, slack in ps; bare: the chain\'s own buffers taken out)',
+    lines += ['By endpoint (flow view, slack in ps; bare: every hold buffer on the path taken out)',
               table(head, class_rows('end_class', END_CLASSES)), '']
     lines += ['By start of the worst path through the chain (flow view, fast corner)',
               table(head, class_rows('start_class', START_CLASSES)), '']
@@ -223,27 +224,26 @@ def main():
             members = [chain for chain in chains if value == 'all' or chain[key] == value]
             if members:
                 rows.append([value, sum(chain['buffers'] for chain in members),
-                             sum(needed(chain['flow_min'], args.margin, chain['per_buffer'], chain['buffers'])
+                             sum(needed(chain['flow_min'], args.margin, chain)
                                  for chain in members),
-                             sum(needed(chain['signoff_min'], 0.0, chain['per_buffer'], chain['buffers'])
+                             sum(needed(chain['signoff_min'], 0.0, chain)
                                  for chain in members)])
         return rows
 
     head = ['class', 'present', f'needed at {args.margin:g} ps (flow view)', 'needed at 0 ps (func and shift)']
-    lines += ['Buffers needed on the extracted wires, estimated from the bare slacks with buffers of the chain\'s '
-              'own mean delay', table(head, need_rows_for('end_class', END_CLASSES)), '',
+    lines += ['Buffers needed on the extracted wires, estimated from the bare slacks, each chain taking its share of its path\'s '
+              'hold delay in buffers of its own mean delay', table(head, need_rows_for('end_class', END_CLASSES)), '',
               table(head, need_rows_for('start_class', START_CLASSES)), '']
 
     scan = [chain for chain in chains if chain['start_class'] == 'scan_path']
-    scan_now = sum(needed(chain['flow_min'], args.margin, chain['per_buffer'], chain['buffers']) for chain in scan)
+    scan_now = sum(needed(chain['flow_min'], args.margin, chain) for chain in scan)
 
     # Late capture clock against early launch clock, less the reconvergence credit
     def skew(chain, corner='fast'):
         row = chain['flow', corner]
         return 0.0 if row['launch_ps'] is None else row['capture_ps'] + row['crpr_ps'] - row['launch_ps']
 
-    scan_level = sum(needed(chain['flow_min'] + max(0.0, skew(chain)), args.margin, chain['per_buffer'],
-                           chain['buffers']) for chain in scan)
+    scan_level = sum(needed(chain['flow_min'] + max(0.0, skew(chain)), args.margin, chain) for chain in scan)
     sram = [chain for chain in chains if chain['end_class'].startswith('sram_')]
     late = [skew(chain) for chain in scan]
     lines += [f'Scan hops: {sum(chain["buffers"] for chain in scan)} buffers, {scan_now} needed at '
