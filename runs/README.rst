@@ -218,3 +218,14 @@ taps, fill and decap; area is standard-cell area.
      - n/a
      - n/a
      - ``10_mutant_draws.rst``
+   * - 19
+     - f6c18d8
+     - hold buffers of run 15's layout classed (4,305 in 3,129 chains)
+     - n/a
+     - n/a
+     - +9.9 (through the chains)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``12_hold_buffers.rst``

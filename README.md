@@ -66,6 +66,7 @@ Other targets:
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make scan-shift SCAN_NETLIST=...` | shift every chain of a stitched netlist |
 | `make check-floorplan`, `check-count`, `check-cells`, `check-vt` | own checks |
+| `make hold-report` | hold buffers of the final layout by endpoint, start and mode, with the buffers each class still needs (`runs/12_hold_buffers.rst`) |
 | `signoff run signoff/midleton_me.toml` | the whole sign-off |
 
 ## Layout of the repository
