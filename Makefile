@@ -268,7 +268,7 @@ ci:
 	$(MAKE) check-floorplan check-count
 	$(MAKE) check-cells check-vt NETLIST=$(PLACED_DEF)
 	$(MAKE) xcheck xcheck-demo
-	$(MAKE) check-cells-demo check-vt-demo check-count-demo check-floorplan-demo
+	$(MAKE) check-cells-demo check-vt-demo check-count-demo check-floorplan-demo hold-report-demo
 
 clean:
 	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(DEMO_DIR)
