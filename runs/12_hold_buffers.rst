@@ -2,8 +2,9 @@ Hold buffers of the routed layout
 =================================
 
 The flow's hold repair left 4,305 hold buffers in the layout of run 15, 8.6%
-of the 50,197 placed cells, against 3,173 in run 8. We classed every one of them with ``make hold-report`` (run 19,
-commit f6c18d8) on the results of run 15. That layout comes from commit
+of the 50,197 placed cells, against 3,173 in run 8. We classed every one of
+them with ``make hold-report`` (run 19, commit f6c18d8) on the results of
+run 15. That layout comes from commit
 ce14cff, and the flow, constraints and RTL did not change from there to
 16717a7. The constraints read are those of commit 264af2e, whose change to
 the scan ports keeps their minimum delays at 0, so every hold check is as in
