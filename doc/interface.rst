@@ -37,6 +37,10 @@ own cycles to sample a level through its synchronizer. A pulse on the port
 that is shorter than one clock period may be missed altogether, and then no
 logic is reset. The clocks must run during reset.
 
+In what follows, "edge n after the fall" counts rising edges of the domain's
+own clock from the first one that samples the reset port low (edge 1). The
+logic is in reset from edge 2.
+
 Stream convention
 -----------------
 
@@ -46,14 +50,28 @@ with the word unchanged, until the word is transferred. ``ready`` may rise and
 fall at any time and never depends on ``valid`` in the same cycle. The ``sof``
 sideband marks the first word of a frame or pass.
 
-No stream port accepts a transfer while the logic behind it is in reset: the
-``ready`` outputs are low from the second edge of ``core_clk`` after
-``core_rst_n`` falls, and they stay low until at least the second edge after
-it rises. An output stream keeps a word that was valid before a reset of the
-core domain only until the reset reaches the logic, then drops ``valid``.
+No input stream accepts a transfer while the logic behind it is in reset: the
+``ready`` outputs are low from edge 2 after ``core_rst_n`` falls, and they stay
+low until at least the second edge after it rises. A word transferred at edge 2
+or before is taken and then lost with the rest of the core state. The two
+output streams drop a waiting word in a core reset, at different edges:
+
+- ``vec_out_valid`` is low from edge 2, together with the readies.
+- ``plane_wr_valid`` is a plain register and is cleared at edge 3. A word that
+  waits on ``plane_wr`` therefore stays valid in the first cycle of the reset,
+  and it is transferred at edge 3 if ``plane_wr_ready`` is high there. It is a
+  whole word of the frame that the reset cuts.
 
 Ports
 -----
+
+Every input is sampled at the rising edge of its clock. Every output is driven
+from registers of its own clock, at most through a gate with the domain's
+synchronized reset, so it changes only after a rising edge of that clock, and
+no path runs from an input to an output without a register. The last column
+gives the value of an output while its domain is in reset, from the edge given
+above (for the AHB outputs, from edge 2 after ``fabric_rst_n`` falls, with
+``ahb_irq`` low from edge 3).
 
 .. list-table::
    :header-rows: 1
@@ -63,136 +81,273 @@ Ports
      - Width
      - Clock
      - Description
-   * - ``cur_rd_valid``, ``cur_rd_ready``
-     - in, out
+     - In reset
+   * - ``core_clk``, ``vid_clk``, ``fabric_clk``
+     - in
+     - 1
+     -
+     - clocks (see Clocks and resets)
+     -
+   * - ``core_rst_n``, ``vid_rst_n``, ``fabric_rst_n``
+     - in
+     - 1
+     - own clock
+     - asynchronous resets, active low
+     -
+   * - ``cur_rd_valid``
+     - in
      - 1
      - core
-     - current-frame plane words
+     - current-frame plane word valid
+     -
+   * - ``cur_rd_ready``
+     - out
+     - 1
+     - core
+     - current-frame plane word ready
+     - 0
    * - ``cur_rd_data``
      - in
      - 128
      - core
      - plane word (see Plane words)
+     -
    * - ``cur_rd_sof``
      - in
      - 1
      - core
      - first word of a pass
+     -
    * - ``cur_rd_bwd``
      - in
      - 1
      - core
      - pass direction, read with ``sof`` (1 = backward)
+     -
    * - ``cur_rd_pass``
      - in
      - 4
      - core
      - pass number, read with ``sof``
-   * - ``ref_rd_*``
-     - as ``cur_rd_*``
      -
+   * - ``ref_rd_valid``, ``ref_rd_data``, ``ref_rd_sof``, ``ref_rd_bwd``,
+       ``ref_rd_pass``
+     - in
+     - 1, 128, 1, 1, 4
      - core
-     - reference-frame plane words
-   * - ``plane_wr_valid``, ``plane_wr_ready``
-     - out, in
+     - reference-frame plane words, as on ``cur_rd``
+     -
+   * - ``ref_rd_ready``
+     - out
      - 1
      - core
-     - plane words to frame memory
+     - reference-frame plane word ready
+     - 0
+   * - ``plane_wr_valid``
+     - out
+     - 1
+     - core
+     - plane word to frame memory valid
+     - 0 from edge 3
+   * - ``plane_wr_ready``
+     - in
+     - 1
+     - core
+     - plane word ready
+     -
    * - ``plane_wr_data``
      - out
      - 128
      - core
      - plane word
+     - 0 from edge 3
    * - ``plane_wr_sof``
      - out
      - 1
      - core
      - first word of a frame
-   * - ``vec_in_valid``, ``vec_in_ready``
-     - in, out
+     - 0 from edge 3
+   * - ``vec_in_valid``
+     - in
      - 1
      - core
-     - forward field records
+     - forward field record valid
+     -
+   * - ``vec_in_ready``
+     - out
+     - 1
+     - core
+     - forward field record ready
+     - 0
    * - ``vec_in_data``
      - in
      - 64
      - core
      - vector record, bits 15:0 used
+     -
    * - ``vec_in_sof``
      - in
      - 1
      - core
      - first record of a pass
+     -
    * - ``vec_in_pass``
      - in
      - 4
      - core
      - pass number, read with ``sof``
-   * - ``vec_out_valid``, ``vec_out_ready``
-     - out, in
+     -
+   * - ``vec_out_valid``
+     - out
      - 1
      - core
-     - result records to the interpolator
+     - result record to the interpolator valid
+     - 0
+   * - ``vec_out_ready``
+     - in
+     - 1
+     - core
+     - result record ready
+     -
    * - ``vec_out_data``
      - out
      - 64
      - core
      - vector record
+     - 0 from edge 3
    * - ``vec_out_sof``
      - out
      - 1
      - core
      - first record of a pass
+     - 0 from edge 3
    * - ``vec_out_pass``
      - out
      - 4
      - core
      - pass number of the pass, with every record
+     - 0 from edge 3
    * - ``luma_valid``
      - in
      - 1
      - video
      - pixel valid, no ready
+     -
    * - ``luma_data``
      - in
      - 10
      - video
-     - luma sample
+     - luma sample, bits 9:8 used
+     -
    * - ``luma_sof``
      - in
      - 1
      - video
-     - first pixel of a frame
+     - first pixel of a frame, read with ``luma_valid``
+     -
    * - ``luma_eol``
      - in
      - 1
      - video
-     - last pixel of a line
-   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - last pixel of a line, read with ``luma_valid``
+     -
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
      - in
-     -
+     - 1
      - fabric
-     - AHB-Lite slave inputs
-   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - AHB-Lite slave select, write, bus ready
+     -
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - fabric
+     - address, bits 11:2 decoded
+     -
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fabric
+     - transfer type, bit 1 read (NONSEQ and SEQ start a transfer)
+     -
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fabric
+     - transfer size, not read
+     -
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fabric
+     - write data, bits 29:0 read
+     -
+   * - ``ahb_hreadyout``
      - out
-     -
+     - 1
      - fabric
-     - AHB-Lite slave outputs
+     - transfer done, low only in the first cycle of an ERROR response
+     - 1
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fabric
+     - 1 = ERROR, in the two cycles of an ERROR response
+     - 0
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fabric
+     - read data, 0 outside the data phase of a read
+     - 0
    * - ``ahb_irq``
      - out
      - 1
      - fabric
      - interrupt, active high, level
-   * - ``scan_en``, ``scan_in[15:0]``
+     - 0
+   * - ``scan_en``
      - in
-     -
+     - 1
      - all
-     - scan shift enable and chain inputs
-   * - ``scan_out[15:0]``
+     - scan shift enable, low in functional mode
+     -
+   * - ``scan_in``
+     - in
+     - 16
+     - all
+     - chain inputs
+     -
+   * - ``scan_out``
      - out
      - 16
      - all
-     - chain outputs
+     - chain outputs, 0 in the RTL
+     - 0
+
+The ports get this share of their clock period outside the block, counted from
+the clock at the port registers. The rest of the period belongs to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Inputs
+     - Outputs
+   * - ``cur_rd``, ``ref_rd``
+     - 375 ps
+     - 330 ps
+   * - ``vec_in``
+     - 420 ps
+     - 420 ps
+   * - ``plane_wr``, ``vec_out``
+     - 470 ps
+     - 470 ps
+   * - ``luma``
+     - 1.5 ns
+     -
+   * - AHB-Lite
+     - 1.25 ns
+     - 1.1 ns
 
 Plane words
 -----------
@@ -293,7 +448,9 @@ came after one input had delivered its ``sof`` word and before another had,
 back to the same pass. Inputs up to seven passes apart meet at the pass of the
 input that is furthest ahead, and the passes before it are skipped. While
 ``ENABLE`` is clear, or before the core has received settings since its own
-reset, the input streams do not accept words.
+reset, the input streams do not accept words. Words that they took before
+``ENABLE`` was cleared stay in their buffers, held ``sof`` words included,
+and the search goes on with them once ``ENABLE`` is set again.
 
 During a pass each input accepts exactly its count of words. A ``sof`` bit on
 any other word of the pass is read as data and sets the ``FRAMING`` event.
@@ -303,9 +460,9 @@ which sets ``PASS_DONE``. The first record of a pass carries ``vec_out_sof``,
 and every record carries the pass number on ``vec_out_pass``.
 
 The settings (``FRAME_SIZE``, ``PENALTY_LO``, ``PENALTY_HI``, ``OCCLUSION``,
-``SEED``) are taken at the start of a pass and hold for the whole pass.
-``ENABLE`` is only looked at between passes, so clearing it lets the running
-pass finish.
+``SEED``) are taken from the core's copy in the cycle in which the pass
+starts, and they hold for the whole pass. ``ENABLE`` is only looked at between
+passes, so clearing it lets the running pass finish.
 
 The engine buffers inputs ahead of need and stalls without loss when an input
 is starved or ``vec_out`` is held. Records leave in raster order whatever the
@@ -323,103 +480,206 @@ Plane generator
 ---------------
 
 Pixels are packed in arrival order into plane words, 64 to a word, pixel 0 in
-bit 0 of each half. A word is complete after 64 pixels or at a pixel with
+bit 0 of each half. ``luma_sof``, ``luma_eol`` and ``luma_data`` are read only
+with ``luma_valid``. A word is complete after 64 pixels or at a pixel with
 ``luma_eol``, and the unused pixels of a short word are 0. A ``luma_sof``
 pixel starts a new frame: a partly filled word is dropped and the word that
 begins with this pixel carries ``plane_wr_sof``. Words cross to the core clock
-through an eight-word FIFO and leave on ``plane_wr`` in order.
+through an eight-word FIFO and leave on ``plane_wr`` in order. With
+``plane_wr_ready`` held low, nine words are kept: eight in the FIFO and one
+waiting on ``plane_wr``.
 
-If a word completes while the FIFO is full, the word and the rest of that frame
-are dropped up to the next ``luma_sof``, and ``LUMA_OVERFLOW`` is set. Pixels
-before the first ``luma_sof`` after a reset of the video or the core domain are
-dropped. A reset of either domain therefore cuts the frame in progress: no
-later word of it leaves on ``plane_wr``, and the next word there carries
+A word is written to the FIFO in the ``vid_clk`` cycle after its last pixel.
+If the FIFO is full in that cycle, the word, the pixel of that cycle and the
+rest of the frame are dropped up to the next ``luma_sof``, and
+``LUMA_OVERFLOW`` is set. A ``luma_sof`` pixel in that cycle is kept and
+starts the next frame.
+
+The plane generator holds, dropping every pixel, while the video logic is in
+reset and while the video side sees the core in reset (from two or three
+``vid_clk`` edges after the core logic enters reset to two or three after it
+leaves). After a hold, and after power-up, pixels are dropped up to the next
+``luma_sof``, and a ``luma_sof`` pixel that comes during the hold is dropped
+with its frame. A reset of either domain therefore cuts the frame in progress:
+no later word of it leaves on ``plane_wr``, and the next word there carries
 ``plane_wr_sof``. The cut is reported as ``VIDEO_RESET`` or ``CORE_RESET``.
 
 Registers
 ---------
 
-The AHB-Lite slave answers with zero wait states. Every access is a 32-bit word
-access: ``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored. A write takes effect
-at the end of its data phase. Unused addresses read 0 and ignore writes, with
-an OKAY response.
+The AHB-Lite slave answers with zero wait states and always with OKAY, except
+in reset (see Resets of one domain). A transfer starts in a cycle with
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high, so NONSEQ and SEQ
+transfers are served alike and IDLE and BUSY are ignored. Every access is a
+32-bit word access: ``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored, and
+``ahb_haddr[11:2]`` is decoded in full, so no register appears at a second
+word address. Offsets 0x028 to 0xFFC are unused.
+
+A write takes effect at the rising edge that ends its data phase, with
+``ahb_hwdata`` as it is just before that edge. A read returns the register as
+it is during its data phase, so a read right after a write to the same
+register returns the new value. No register has a side effect on read.
+
+Every register is a ``fabric_clk`` register. The settings act in the core
+through its own copy (see Settings transfer), ``STATUS`` is a copy of the
+core's state, and the ``EVENTS`` bits are set from all three domains.
 
 .. list-table::
    :header-rows: 1
 
    * - Offset
-     - Name
+     - Register
+     - Bits
+     - Field
      - Access
      - Reset
-     - Fields
+     - Description
    * - 0x000
      - ``CTRL``
+     - 0
+     - ``ENABLE``
      - RW
-     - 0x0000_0000
-     - [0] ``ENABLE``
+     - 0
+     - the core starts passes while set, looked at between passes
    * - 0x004
      - ``FRAME_SIZE``
+     - 8:0
+     - ``WIDTH``
      - RW
-     - 0x00C8_0140
-     - [8:0] ``WIDTH`` in blocks, 1 to 320. [23:16] ``HEIGHT`` in blocks, 1 to 200
+     - 320 (0x140)
+     - frame width in blocks, 1 to 320
+   * -
+     -
+     - 23:16
+     - ``HEIGHT``
+     - RW
+     - 200 (0xC8)
+     - frame height in blocks, 1 to 200
    * - 0x008
      - ``PENALTY_LO``
+     - 5:0, 13:8, 21:16, 29:24
+     - penalties of classes 0 to 3
      - RW
-     - 0x0208_0200
-     - [5:0] class 0, [13:8] class 1, [21:16] class 2, [29:24] class 3
+     - 0, 2, 8, 2
+     - 6-bit class penalties
    * - 0x00C
      - ``PENALTY_HI``
+     - 5:0, 13:8, 21:16, 29:24
+     - penalties of classes 4 to 7
      - RW
-     - 0x0806_0403
-     - [5:0] class 4, [13:8] class 5, [21:16] class 6, [29:24] class 7
+     - 3, 4, 6, 8
+     - 6-bit class penalties
    * - 0x010
      - ``OCCLUSION``
+     - 8:0
+     - ``THRESHOLD``
      - RW
-     - 0x0000_0010
-     - [8:0] ``THRESHOLD``
+     - 16 (0x010)
+     - occlusion threshold
    * - 0x014
      - ``SEED``
+     - 15:0
+     - ``SEED``
      - RW
-     - 0x0000_ACE1
-     - [15:0] LFSR seed
+     - 0xACE1
+     - LFSR seed
    * - 0x018
      - ``STATUS``
+     - 0
+     - ``CONFIGURED``
      - RO
-     - 0x0000_0000
-     - [0] ``CONFIGURED``, [1] ``PASS_ACTIVE``, [2] ``LAST_BACKWARD``, [15:8] ``LOOP_MAX``, [31:16] ``PASS_COUNT``
+     - 0
+     - the core has received a set since its own reset
+   * -
+     -
+     - 1
+     - ``PASS_ACTIVE``
+     - RO
+     - 0
+     - a pass is running
+   * -
+     -
+     - 2
+     - ``LAST_BACKWARD``
+     - RO
+     - 0
+     - direction of the running or last pass
+   * -
+     -
+     - 15:8
+     - ``LOOP_MAX``
+     - RO
+     - 0
+     - longest left-neighbour loop in ``core_clk`` cycles
+   * -
+     -
+     - 31:16
+     - ``PASS_COUNT``
+     - RO
+     - 0
+     - passes finished since the core's reset, modulo 65536
    * - 0x01C
      - ``EVENTS``
+     - 6:0
+     - one bit per event (see Events)
      - RW1C
-     - 0x0000_0000
-     - [0] ``PASS_DONE``, [1] ``LUMA_OVERFLOW``, [2] ``DIRECTION_MISMATCH``, [3] ``VIDEO_RESET``, [4] ``FRAMING``,
-       [5] ``PASS_MISMATCH``, [6] ``CORE_RESET``
+     - 0
+     - sticky, set by the event, cleared by writing 1
    * - 0x020
      - ``IRQ_ENABLE``
+     - 6:0
+     - one enable for each ``EVENTS`` bit
      - RW
-     - 0x0000_0000
-     - [6:0] one enable for each ``EVENTS`` bit
+     - 0
+     - enables for ``ahb_irq``
    * - 0x024
      - ``ID``
+     - 7:0
+     - ``LANES``
      - RO
-     - 0x4D4D_01nn
-     - [31:16] 0x4D4D, [15:8] version 1, [7:0] ``LANES``
+     - 34 (0x22)
+     - lanes of the array
+   * -
+     -
+     - 15:8
+     - version
+     - RO
+     - 1
+     -
+   * -
+     -
+     - 31:16
+     - 0x4D4D
+     - RO
+     - 0x4D4D
+     -
 
-Reserved bits read 0. A write of ``WIDTH`` or ``HEIGHT`` outside its range
-stores the nearest end of the range (0 becomes 1, 400 becomes 320).
+The register reset values are therefore ``FRAME_SIZE`` 0x00C8_0140,
+``PENALTY_LO`` 0x0208_0200, ``PENALTY_HI`` 0x0806_0403, ``OCCLUSION``
+0x0000_0010, ``SEED`` 0x0000_ACE1 and ``ID`` 0x4D4D_0122, with 0 in the rest.
+Reserved bits read 0 and ignore writes. Writes to ``STATUS``, ``ID`` and the
+unused offsets are ignored with an OKAY response, and they start no settings
+transfer. A write of ``WIDTH`` or ``HEIGHT`` outside its range stores the
+nearest end of the range (0 becomes 1, 400 becomes 320, 255 becomes 200).
 
 ``ahb_irq`` is high while any bit of ``EVENTS & IRQ_ENABLE`` is set. It is
 driven from a register, so it follows a change of either register one
 ``fabric_clk`` cycle later.
 
-``STATUS`` is a copy of the core's state, carried across by a handshake, and it
-lags the core by up to about 16 ``fabric_clk`` cycles. ``CONFIGURED`` is set
-once the core has received a settings set since its own reset. ``PASS_ACTIVE``
-is set from the start of a pass to its end. ``LAST_BACKWARD`` is the direction
-of the running or last pass. ``LOOP_MAX`` is the longest left-neighbour loop
-seen since the core's reset, in ``core_clk`` cycles (see the specification),
-over the blocks that followed their left neighbour without a stall. It
-saturates at 255.
-``PASS_COUNT`` counts finished passes since the core's reset and wraps.
+``STATUS`` is a copy of the core's state, carried across by a handshake that
+runs all the time. Each copy is taken in one ``core_clk`` cycle and loaded
+into ``STATUS`` at one ``fabric_clk`` edge, so the fields of one read always
+belong together. The copy is renewed at least every 9 ``fabric_clk`` cycles,
+and a change in the core shows in ``STATUS`` within 12 ``fabric_clk`` cycles
+(30 ns). ``CONFIGURED`` is set once the core has received a settings set
+since its own reset, whether or not ``ENABLE`` is set in it. ``PASS_ACTIVE``
+is set from the start of a pass to its end. ``LAST_BACKWARD`` is the
+direction of the running or last pass. ``LOOP_MAX`` is the longest
+left-neighbour loop seen since the core's reset, in ``core_clk`` cycles (see
+the specification), over the blocks that followed their left neighbour
+without a stall. It saturates at 255. ``PASS_COUNT`` counts finished passes
+since the core's reset and wraps. After a core reset ``STATUS`` shows 0 in
+every field until a set arrives, and then ``CONFIGURED``.
 
 Events
 ~~~~~~
@@ -429,45 +689,70 @@ Events
 
    * - Bit
      - Event
+     - Domain
      - Set when
    * - 0
      - ``PASS_DONE``
+     - core
      - a pass has ended
    * - 1
      - ``LUMA_OVERFLOW``
+     - video
      - a plane word found the FIFO full
    * - 2
      - ``DIRECTION_MISMATCH``
+     - core
      - the ``bwd`` bits of the two ``sof`` words differed
    * - 3
      - ``VIDEO_RESET``
+     - core
      - a reset of the video domain reached the core side of the FIFO
    * - 4
      - ``FRAMING``
+     - core
      - a ``sof`` bit arrived on a word other than the first of a pass
    * - 5
      - ``PASS_MISMATCH``
+     - core
      - the pass numbers of the three ``sof`` words differed
    * - 6
      - ``CORE_RESET``
+     - fabric
      - the fabric side saw a reset of the core domain begin
 
-Events from the core and video domains reach ``EVENTS`` within about 8
-``fabric_clk`` cycles. ``CORE_RESET`` is set only for a core reset that
-begins while the fabric side is out of reset, so a reset of all three domains
-together leaves ``EVENTS`` clear. Writing 1 to a bit clears it. When an event arrives in
-the same cycle as a write that clears its bit, the bit stays set.
+An event of the core or video domain reaches ``EVENTS`` within 10
+``fabric_clk`` cycles (25 ns) of the edge of its own clock at which it
+happens. Each event crosses by a toggle that changes at most once every 8
+``core_clk`` cycles (2 ``vid_clk`` cycles for ``LUMA_OVERFLOW``), so events
+of one kind that come closer together are merged and the later ones arrive
+up to that much later. ``CORE_RESET`` is set within three ``fabric_clk``
+cycles of the core logic entering reset. ``VIDEO_RESET`` is set only for a
+video reset that the core side sees begin while the core is out of reset.
+``CORE_RESET`` is set only for a core reset that the fabric side sees begin
+after the first cycle out of its own reset, so a reset of all three domains
+together leaves ``EVENTS`` clear. Writing 1 to a bit clears it, and writing 0
+leaves it alone. When an event arrives at the edge that ends the data phase of
+a write that clears its bit, the bit stays set.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
 
 The core works on its own copy of the settings (``CTRL`` and the five setting
 registers). After every write to one of them, after the end of a fabric reset,
-and whenever the fabric side sees that the core domain has been reset, the
-whole set is sent to the core by a request and acknowledge handshake. Writes
-made while a set is on its way are sent in a following set, so the core always
-ends with the last values written. A set that arrives in the cycle a pass
-starts applies from the next pass.
+and for as long as the fabric side sees the core domain in reset, a new set is
+due. A set carries all six registers as they are in the cycle it starts, and
+it goes to the core by a four-phase request and acknowledge handshake. A set
+starts only when the previous one has finished, so writes made while a set is
+on its way are sent together in the following set, and the core always ends
+with the last values written. The copy in the core is replaced whole when a
+set arrives, and it is reset to 0 in a core reset.
+
+With the handshake idle, the core copy takes a write about 5 ns after the end
+of its data phase (one ``fabric_clk`` and three ``core_clk`` cycles). A write
+that finds a set on its way waits for it, and every write reaches the core copy
+within 12 ``fabric_clk`` cycles (30 ns) of the end of its data phase, as long
+as the core is out of reset. A set that arrives in the cycle a pass starts
+applies from the next pass.
 
 Resets of one domain
 --------------------
@@ -479,9 +764,10 @@ Resets of one domain
      - Own domain
      - Seen by the others
    * - core
-     - The running pass is aborted and every core register cleared. Stream
-       readies and output valids are low. ``CONFIGURED`` is clear until a
-       new set arrives.
+     - The running pass is aborted and every core register cleared, with the
+       core copy of the settings. Stream readies and output valids are low
+       (``plane_wr_valid`` from edge 3). ``CONFIGURED`` is clear until a new
+       set arrives.
      - The FIFO is flushed and the plane generator drops pixels up to the next
        ``luma_sof``. The fabric side sets ``CORE_RESET`` and sends the whole
        set again.
@@ -493,9 +779,11 @@ Resets of one domain
        with ``plane_wr_sof``.
    * - fabric
      - Every register returns to its reset value and ``EVENTS`` is cleared.
+       ``STATUS`` reads 0 until the first copy after the reset.
        The core keeps its copy and finishes its pass on it.
-     - Once the fabric side leaves reset it sends its reset values, which the
-       core takes at its next pass start.
+     - Once the fabric side leaves reset it sends its reset values. The core
+       takes them when they arrive, and with ``ENABLE`` clear it starts no
+       pass after the running one until ``ENABLE`` is written.
 
 After a core reset the core starts no pass until a set has arrived since the
 reset. Events of the core and video domains that occur while the fabric side is
@@ -508,6 +796,100 @@ first cycles after ``fabric_rst_n`` rises, up to the second edge of
 ``fabric_clk``, and one addressed in the last cycle before the reset reaches
 the logic. Such a transfer has no effect, and a read returns no data.
 Otherwise ``hreadyout`` is high during reset.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register or resource, the outcome is as
+below. Where the order is free, the table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A read of ``EVENTS`` in the cycle in which an event sets a bit
+     - The read returns the bit as it was during the data phase, so the event
+       is seen by the next read. Reads clear nothing, so no event is lost.
+   * - A write of 1 to an ``EVENTS`` bit and the same event
+     - An event that arrives at the edge that ends the write's data phase
+       keeps its bit set. One that arrived at an earlier edge is cleared. An
+       event of another bit at that edge is kept as well.
+   * - Clearing the last enabled event and a new enabled event, or a write to
+       ``IRQ_ENABLE`` and an event, at one edge
+     - Both registers change at that edge and ``ahb_irq`` follows their new
+       value one cycle later, so it does not glitch. If the new event sets its
+       bit at the clearing edge, ``ahb_irq`` stays high without a low cycle.
+       If it comes one edge later, ``ahb_irq`` is low for exactly one cycle.
+   * - A read of ``STATUS`` while a status copy is on its way
+     - The read returns the previous copy, whole. A copy loaded at the edge
+       that ends the read's data phase is seen by the next read.
+   * - ``PASS_DONE`` and the ``STATUS`` copy that shows the finished pass
+     - The order is free. The two cross separately, so for up to 12
+       ``fabric_clk`` cycles after ``PASS_DONE`` is seen, ``STATUS`` may still
+       show ``PASS_ACTIVE`` and the previous ``PASS_COUNT``.
+   * - A setting write while a pass runs
+     - The register and its read-back change at once. The running pass keeps
+       the settings that it took at its start, and the next pass to start
+       after the set reaches the core uses the new values. Clearing
+       ``ENABLE`` lets the running pass finish and starts no other.
+   * - A setting write while a set is on its way, and back-to-back writes
+     - The set on its way carries the values of the cycle in which it
+       started, so a write in that cycle goes in the next set. Writes that
+       follow one another are sent together in the next set, and the core may
+       never hold the values in between. A pass that starts between two sets
+       uses the first of them, which may hold some of a group of writes and
+       not others. To change several settings for one pass, clear ``ENABLE``
+       first and let the running pass end, or write them while no input can
+       deliver a ``sof`` word.
+   * - A core reset and words on ``cur_rd``, ``ref_rd`` and ``vec_in``
+     - The readies fall at edge 2. Words taken up to edge 2 are lost with the
+       buffers and stores. Once a set with ``ENABLE`` has arrived after the
+       reset, each input drops words up to its next ``sof`` word. An input
+       whose ``sof`` word of a pass was taken before the reset meets the
+       others at a later pass by the comparison of pass numbers, which sets
+       ``PASS_MISMATCH``.
+   * - A core reset and the pass and records in flight
+     - The pass is aborted. ``vec_out_valid`` falls at edge 2 and no further
+       record of the pass leaves. There is no ``PASS_DONE`` for it, and
+       ``PASS_COUNT`` restarts from 0.
+   * - A core reset and a luma line, the FIFO and ``plane_wr``
+     - The partly filled word is dropped when the video side sees the reset,
+       and pixels up to the next ``luma_sof`` after the hold are dropped. The
+       FIFO is emptied. A word waiting on ``plane_wr`` stays valid in the
+       first cycle of the reset and is taken at edge 3 if ``plane_wr_ready``
+       is high there. Otherwise it is dropped. No overflow is reported during
+       the hold.
+   * - A video reset and a word on ``plane_wr``
+     - The word waiting on ``plane_wr`` stays valid until it is taken, because
+       that register is in the core domain. The core side offers no further
+       word of the frame from two or three ``core_clk`` edges after the video
+       logic enters reset. The next word carries ``plane_wr_sof``.
+   * - A fabric reset and an AHB transfer
+     - The transfer gets the ERROR response of Resets of one domain and has no
+       effect.
+   * - A fabric reset and a settings set on its way
+     - The fabric side clears the set in reset, so the core may take it
+       cleared, with ``ENABLE`` clear. A set taken at the edge at which it is
+       cleared can mix cleared and written bits. The reset values follow once
+       the fabric side leaves reset, and the running pass keeps its own
+       settings in every case.
+   * - A core reset and a settings set on its way
+     - The core takes the set when it leaves reset, and the fabric side then
+       sends one more, so the core ends with the current registers.
+   * - A core reset and the status handshake
+     - ``STATUS`` keeps its last copy through the reset, or takes a copy that
+       the reset has cleared, wholly or in part. The first copy after the
+       reset shows the core's reset state.
+   * - A core or video reset and events of that domain
+     - An event of that domain that has not reached ``EVENTS`` when the
+       fabric side sees the reset begin is lost, and so is one merged behind
+       an earlier event of its kind.
+       ``CORE_RESET`` or ``VIDEO_RESET`` is set for the reset itself as given
+       in Events.
+   * - Writes to ``STATUS``, ``ID`` or an unused offset
+     - OKAY response. Nothing changes, no event is cleared and no settings
+       transfer starts.
 
 Scan
 ----
