@@ -2284,6 +2284,54 @@ module midleton_me_tb;
     check_status_after(8, 1, "after ENABLE was cleared in a pass");
 
     test_passes_apart();
+    test_back_to_back_sets();
+  endtask
+
+  // BACK-TO-BACK SETTING WRITES
+  // The second of two writes in consecutive transfers falls in the cycle in
+  // which the set of the first starts, so only a following set can carry it.
+  // A longer burst must also leave the core with its last values. Each pass
+  // starts 12 fabric cycles after the last write, the bound for a write to
+  // reach the core.
+  task automatic test_back_to_back_sets();
+    int done_before;
+    done_before = passes_done;
+    clear_events();
+
+    fabric_cycles(20);
+    transfer_clear();
+    transfer_add(1, FRAME_SIZE, 32'h0002_0003);
+    transfer_add(1, FRAME_SIZE, case_frame_size);
+    ahb_run();
+    fabric_cycles(20);
+    transfer_clear();
+    transfer_add(1, PENALTY_LO, 32'h3F3F_3F3F);
+    transfer_add(1, PENALTY_LO, case_penalty_lo);
+    ahb_run();
+    fabric_cycles(12);
+    add_pass(0);
+    wait_passes(done_before + 1, pass_limit());
+
+    fabric_cycles(20);
+    transfer_clear();
+    transfer_add(1, CTRL, 32'h0);
+    transfer_add(1, FRAME_SIZE, 32'h0002_0003);
+    transfer_add(1, PENALTY_LO, 32'h3F3F_3F3F);
+    transfer_add(1, PENALTY_HI, 32'h0000_0000);
+    transfer_add(1, OCCLUSION, 32'h0000_0000);
+    transfer_add(1, SEED, ~case_seed);
+    transfer_add(1, CTRL, 32'h1);
+    transfer_add(1, FRAME_SIZE, case_frame_size);
+    transfer_add(1, PENALTY_LO, case_penalty_lo);
+    transfer_add(1, PENALTY_HI, case_penalty_hi);
+    transfer_add(1, OCCLUSION, case_occlusion);
+    transfer_add(1, SEED, case_seed);
+    ahb_run();
+    fabric_cycles(12);
+    add_pass(1);
+    wait_passes(done_before + 2, pass_limit());
+    fabric_cycles(20);
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h1 << EVENT_PASS_DONE, "EVENTS after back-to-back setting writes");
   endtask
 
   // PASS NUMBERS APART
