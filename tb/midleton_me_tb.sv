@@ -2548,6 +2548,8 @@ module midleton_me_tb;
     fabric_cycles(40);
     expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after clearing LUMA_OVERFLOW");
     test_luma_core_reset();
+    plane_word_in_core_reset(0);
+    plane_word_in_core_reset(1);
   endtask
 
   // LONG CORE RESET IN A LUMA FRAME
@@ -2588,6 +2590,64 @@ module midleton_me_tb;
     $display("plane frame %0d cut after %0d of %0d words", frame, plane_frame_taken[frame],
              frame_words[frame % luma_frames]);
     expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after the core reset in a luma frame");
+  endtask
+
+  // PLANE WORD WAITING AT A CORE RESET
+  // plane_wr_valid is cleared one edge after the readies, at edge 3 after the
+  // fall, so a word held on plane_wr is still offered in the first cycle of
+  // the reset. With take set, ready is high at edge 3 only and the word must
+  // be taken there. Otherwise it must be dropped.
+  task automatic plane_word_in_core_reset(bit take);
+    int frame;
+    int taken_before;
+    bit valid_after [5];
+    string what;
+    longint limit;
+    what = take ? "plane word taken at edge 3 of a core reset" : "plane word held through a core reset";
+    start_luma(0);
+    while (!(luma_frame_of[luma_pos] >= 0 && luma_pos >= luma_frame_start[luma_frame_of[luma_pos]] + 60 &&
+             pixels_to_sof() >= 150)) @(posedge vid_clk);
+    plane_hold = 1;
+    limit = core_cycle + 1000;
+    while (plane_wr_valid !== 1'b1 && core_cycle < limit) @(posedge core_clk);
+    if (plane_wr_valid !== 1'b1) begin
+      fail($sformatf("%s: no word waiting on plane_wr", what));
+      plane_hold = 0;
+      return;
+    end
+    frame = luma_frame_next();
+    plane_cut_until(frame + 1);
+    taken_before = plane_words_total;
+
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 0;
+    plane_resync = 1;
+    plane_resync_frame = frame + 1;
+    plane_resync_time = $realtime + 2.8 * core_period;
+    for (int e = 1; e <= 4; e++) begin
+      @(posedge core_clk);
+      #0.05;
+      valid_after[e] = plane_wr_valid;
+      if (e == 1 && take) plane_hold = 0;
+      if (e == 3 && plane_words_total != taken_before + int'(take))
+        fail($sformatf("%s: %0d words taken up to edge 3, expected %0d", what, plane_words_total - taken_before,
+                       int'(take)));
+    end
+    plane_hold = 0;
+    if (valid_after[2] !== 1'b1) fail($sformatf("%s: plane_wr_valid low after edge 2", what));
+    if (valid_after[3] !== 1'b0 || valid_after[4] !== 1'b0)
+      fail($sformatf("%s: plane_wr_valid %b and %b after edges 3 and 4", what, valid_after[3], valid_after[4]));
+    #40.0;
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1;
+    wait_plane_frames(plane_frames_complete + 2, 20000);
+    drain_luma();
+    $display("%s: plane frame %0d cut after %0d of %0d words", what, frame, plane_frame_taken[frame],
+             frame_words[frame % luma_frames]);
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h1 << EVENT_CORE_RESET, {what, ": EVENTS"});
+    clear_events();
   endtask
 
   // LEFT-NEIGHBOUR LOOP IN STATUS
