@@ -218,3 +218,14 @@ taps, fill and decap; area is standard-cell area.
      - n/a
      - n/a
      - ``10_mutant_draws.rst``
+   * - 19
+     - ba9fde4
+     - bench with the interface contention checks, ``luma`` fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``12_interface_checks.rst``
