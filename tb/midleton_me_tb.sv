@@ -2254,6 +2254,7 @@ module midleton_me_tb;
 
     // set wins over clear
     test_set_wins();
+    test_clear_meets_event();
 
     // pass numbers seven ahead and eight behind, no reset
     add_entry(KIND_SOF_ONLY, 0, 0);
@@ -2493,6 +2494,102 @@ module midleton_me_tb;
     end
     $display("set-wins sweep: %0d events met their clearing write and stayed, %0d were cleared unseen", survived_clash, lost);
     if (survived_clash == 0) fail("no event that met its clearing write stayed set (set must win)");
+    clear_events();
+  endtask
+
+  // CLEAR AGAINST A NEW EVENT, IRQ
+  // DIRECTION_MISMATCH is set and enabled, so ahb_irq is high, and a write
+  // clears it while a second mismatch arrives near the same edge. The reads
+  // back to back after the write place the arrival. At the write's own edge
+  // the bit stays set and ahb_irq must not fall. One edge later ahb_irq must
+  // be low for exactly one cycle.
+  task automatic irq_mismatch_entry();
+    add_entry(KIND_SOF_ONLY, 0, 0);
+    entry_bwd_given[entry_count - 1] = 1;
+    entry_bwd[entry_count - 1][CUR] = 0;
+    entry_bwd[entry_count - 1][REF] = 1;
+  endtask
+
+  task automatic test_clear_meets_event();
+    int arrive;
+    int before_write;
+    int low_cycles;
+    int same_edge;
+    int next_edge;
+    bit seen [MAX_TRANSFERS];
+    logic [31:0] events;
+
+    // the event's delay, in reads from its sof words
+    clear_events();
+    fabric_cycles(4);
+    transfer_clear();
+    for (int i = 0; i < 24; i++) transfer_add(0, EVENTS, 0);
+    fork
+      ahb_run();
+      begin
+        fabric_cycles(1);
+        irq_mismatch_entry();
+      end
+    join
+    arrive = -1;
+    for (int i = 0; i < 24; i++) if (arrive < 0 && transfer_rdata[i][EVENT_DIRECTION_MISMATCH]) arrive = i;
+    if (arrive < 0) begin
+      fail("clear against a new event: DIRECTION_MISMATCH never arrived");
+      return;
+    end
+    ahb_write(IRQ_ENABLE, 32'h1 << EVENT_DIRECTION_MISMATCH);
+
+    same_edge = 0;
+    next_edge = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      before_write = arrive - 2 + trial % 2;
+      if (before_write < 1) before_write = 1;
+      fabric_cycles(30);
+      ahb_read(EVENTS, events);
+      if (!events[EVENT_DIRECTION_MISMATCH] || ahb_irq !== 1'b1) begin
+        fail($sformatf("clear against a new event, trial %0d: EVENTS %h and irq %b before the write", trial, events,
+                       ahb_irq));
+        continue;
+      end
+      transfer_clear();
+      for (int i = 0; i < before_write; i++) transfer_add(0, EVENTS, 0);
+      transfer_add(1, EVENTS, 32'h1 << EVENT_DIRECTION_MISMATCH);
+      for (int i = 0; i < 6; i++) transfer_add(0, EVENTS, 0);
+      low_cycles = 0;
+      fork
+        ahb_run();
+        begin
+          fabric_cycles(1);
+          #(0.3 * (trial % 4));
+          irq_mismatch_entry();
+        end
+        repeat (before_write + 12) begin
+          @(posedge fabric_clk);
+          #0.1;
+          if (ahb_irq !== 1'b1) low_cycles++;
+        end
+      join
+      for (int i = 0; i < transfer_count; i++) seen[i] = transfer_rdata[i][EVENT_DIRECTION_MISMATCH] === 1'b1;
+      if (verbose) $display("clear against a new event, trial %0d: reads after the write %b%b, irq low %0d cycles", trial,
+                            seen[before_write + 1], seen[before_write + 2], low_cycles);
+      if (seen[before_write + 1]) begin
+        same_edge++;
+        if (low_cycles != 0)
+          fail($sformatf("clear against a new event, trial %0d: event at the clearing edge, irq low %0d cycles", trial,
+                         low_cycles));
+      end else if (seen[before_write + 2]) begin
+        next_edge++;
+        if (low_cycles != 1)
+          fail($sformatf("clear against a new event, trial %0d: event one edge after the clear, irq low %0d cycles", trial,
+                         low_cycles));
+      end
+      ahb_read(EVENTS, events);
+      if (!events[EVENT_DIRECTION_MISMATCH]) irq_mismatch_entry();
+    end
+    $display("clear against a new event: %0d at the clearing edge, %0d one edge later", same_edge, next_edge);
+    if (same_edge == 0 || next_edge == 0) fail("clear against a new event: the sweep missed the clearing edge or the next");
+    ahb_write(IRQ_ENABLE, 32'h0);
+    fabric_cycles(30);
     clear_events();
   endtask
 
