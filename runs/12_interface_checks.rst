@@ -3,9 +3,9 @@ Interface contention checks
 
 The interface note now gives the outcome wherever two requests meet on one
 register or resource (*Midleton-ME interface*, Requests that meet). Most
-outcomes were already exercised by the bench. We added two checks to existing
-runs for the ones that were not, and one of them makes the ``luma`` run fail.
-The RTL is unchanged.
+outcomes were already exercised by the bench. We added three checks to
+existing runs for some that were not, and one of them makes the ``luma`` run
+fail. The RTL is unchanged.
 
 Back-to-back setting writes
 ---------------------------
@@ -17,6 +17,19 @@ of the first starts, and the same follows for ``PENALTY_LO``. A burst of twelve
 writes then sets all six registers wrong and then right. Each pass is started
 12 fabric cycles after the last write, the bound that the interface gives for a
 write to reach the core, and its records must match the model.
+
+Clear against a new event
+-------------------------
+
+The ``registers`` run also sets ``DIRECTION_MISMATCH`` with its interrupt
+enabled, clears it with a write, and sends a second mismatch timed to arrive
+at the clearing edge or one edge after it, four trials each. Reads back to
+back after the write place the arrival, and ``ahb_irq`` is sampled after every
+``fabric_clk`` edge. At the clearing edge the bit must stay set and
+``ahb_irq`` must stay high. One edge later ``ahb_irq`` must be low for exactly
+one cycle. The run prints::
+
+    clear against a new event: 4 at the clearing edge, 4 one edge later
 
 Plane word at a core reset
 --------------------------
@@ -60,6 +73,10 @@ change on the run named. All runs were made with the simulator of ``tools/``.
      - passes
      - ``registers``: ``pass entry 121 (pass 0) record 0``, cost 78 class 4
        against 74 class 1, on all 12 records
+   * - ``ahb_irq`` held low in the cycle after every write to ``EVENTS``
+     - passes
+     - ``registers``: ``clear against a new event, trial 1: event at the
+       clearing edge, irq low 1 cycles``, in all four such trials
    * - ``plane_wr_valid`` cleared one edge later, at edge 4
      - passes
      - ``luma``: ``plane word held through a core reset: plane_wr_valid 1 and 0
@@ -71,17 +88,17 @@ change on the run named. All runs were made with the simulator of ``tools/``.
 
 In the first copy the ``FRAME_SIZE`` pair came through, because the first set
 of the ``PENALTY_LO`` pair carried the lost size, and the ``PENALTY_LO`` write
-was lost in its place. The third copy passes the bench's existing check and
+was lost in its place. The last copy passes the bench's existing check and
 fails only ours.
 
 Figures
 -------
 
 The bench figures come from ``signoff run signoff/midleton_me.toml -j2 --only
-lock,design,bench`` at 183ad1f (the back-to-back check alone) and at ba9fde4
-(both checks). The simulated times come from single runs of each test with
-the simulator at 264af2e, 183ad1f and ba9fde4, and they do not depend on the
-simulator or the cores.
+lock,design,bench`` at 183ad1f (the back-to-back check alone), ba9fde4 (with
+the plane word check) and 7b5e88b (all three checks). The simulated times come
+from single runs of each test with the simulator, and they do not depend on
+the simulator or the cores.
 
 .. list-table::
    :header-rows: 1
@@ -90,26 +107,32 @@ simulator or the cores.
      - 264af2e
      - 183ad1f
      - ba9fde4
+     - 7b5e88b
    * - bench
      - not repeated
      - 17 of 17 items
+     - 16 of 17 items, ``luma`` fails
      - 16 of 17 items, ``luma`` fails
    * - simulation, all runs, on two cores
      - not repeated
      - 25.0 s
      - 28.6 s
+     - 27.7 s
    * - ``registers`` simulated
      - 87.7 us
      - 90.2 us
      - 90.2 us
+     - 91.4 us
    * - ``luma`` simulated
      - 27.2 us
      - 27.2 us
      - 34.6 us
+     - 34.6 us
 
 With ``luma`` failing, ``--only lock,design,bench,coverage,mutants`` at ba9fde4
 gave no coverage or mutant figures, since both need every run to pass with no
-mutant on. Coverage and mutants were not run at 183ad1f.
+mutant on. Coverage and mutants were not run at the other commits, so the
+mutant draw was not repeated on the new checks.
 
 What was not checked
 --------------------
@@ -118,8 +141,12 @@ What was not checked
   ``STATUS`` to follow the core, and of 10 fabric cycles for an event, come
   from reading the crossings. The back-to-back check starts its passes at the
   first bound but cannot see how close to it the set arrived.
-- The outcomes that rest on reading the RTL alone are the ``ahb_irq`` cases at
-  one edge, a read of ``STATUS`` against a new copy, the order of
-  ``PASS_DONE`` and ``STATUS``, a fabric or core reset against a settings or
-  status transfer, a video reset against a word already on ``plane_wr``, and
-  the loss of events at a reset of their domain.
+- The outcomes that rest on reading the RTL alone are a write to
+  ``IRQ_ENABLE`` against an event, a read of ``STATUS`` against a new copy,
+  the order of ``PASS_DONE`` and ``STATUS``, a fabric or core reset against a
+  settings or status transfer, a video reset against a word already on
+  ``plane_wr``, and the loss of events at a reset of their domain.
+- The plane checks of ``core_reset`` and of the earlier core reset in
+  ``luma`` allow no word of a cut frame after edge 2, one edge less than the
+  interface now gives. They pass because no word waited on ``plane_wr`` at
+  those resets.

@@ -219,7 +219,7 @@ taps, fill and decap; area is standard-cell area.
      - n/a
      - ``10_mutant_draws.rst``
    * - 19
-     - ba9fde4
+     - 7b5e88b
      - bench with the interface contention checks, ``luma`` fails
      - n/a
      - n/a
