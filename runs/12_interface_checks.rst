@@ -50,7 +50,9 @@ the earlier text of the interface::
 ``plane_wr_valid`` is a register with a synchronous reset, so it falls at edge
 3, while the readies and ``vec_out_valid`` are gated with the reset and fall at
 edge 2. A sink that holds its ready low when the reset comes sees this on every
-core reset, and the earlier runs never did. The run is left failing. Either the
+core reset, and the earlier runs never did. The run is left failing and is
+listed open in ``signoff/pending``, while coverage and mutants, which need
+every run to pass, still fail. Either the
 check takes ``plane_wr_valid`` from the sample at edge 4, if a word that leaves
 in the first reset cycle is acceptable, or the plane writer gates its valid with
 the reset as the vector output does, which is an RTL change after the freeze.
