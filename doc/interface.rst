@@ -827,7 +827,8 @@ below. Where the order is free, the table says so.
    * - ``PASS_DONE`` and the ``STATUS`` copy that shows the finished pass
      - The order is free. The two cross separately, so for up to 12
        ``fabric_clk`` cycles after ``PASS_DONE`` is seen, ``STATUS`` may still
-       show ``PASS_ACTIVE`` and the previous ``PASS_COUNT``.
+       show ``PASS_ACTIVE`` and the previous ``PASS_COUNT``, and it may also
+       show the new count before ``PASS_DONE`` is set.
    * - A setting write while a pass runs
      - The register and its read-back change at once. The running pass keeps
        the settings that it took at its start, and the next pass to start
@@ -884,9 +885,8 @@ below. Where the order is free, the table says so.
    * - A core or video reset and events of that domain
      - An event of that domain that has not reached ``EVENTS`` when the
        fabric side sees the reset begin is lost, and so is one merged behind
-       an earlier event of its kind.
-       ``CORE_RESET`` or ``VIDEO_RESET`` is set for the reset itself as given
-       in Events.
+       an earlier event of its kind. ``CORE_RESET`` or ``VIDEO_RESET`` is
+       set for the reset itself as given in Events.
    * - Writes to ``STATUS``, ``ID`` or an unused offset
      - OKAY response. Nothing changes, no event is cleared and no settings
        transfer starts.
