@@ -229,3 +229,14 @@ taps, fill and decap; area is standard-cell area.
      - n/a
      - n/a
      - ``12_hold_buffers.rst``
+   * - 20
+     - 7b5e88b
+     - bench with the interface contention checks, ``luma`` fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``13_interface_checks.rst``

@@ -2254,6 +2254,7 @@ module midleton_me_tb;
 
     // set wins over clear
     test_set_wins();
+    test_clear_meets_event();
 
     // pass numbers seven ahead and eight behind, no reset
     add_entry(KIND_SOF_ONLY, 0, 0);
@@ -2284,6 +2285,54 @@ module midleton_me_tb;
     check_status_after(8, 1, "after ENABLE was cleared in a pass");
 
     test_passes_apart();
+    test_back_to_back_sets();
+  endtask
+
+  // BACK-TO-BACK SETTING WRITES
+  // The second of two writes in consecutive transfers falls in the cycle in
+  // which the set of the first starts, so only a following set can carry it.
+  // A longer burst must also leave the core with its last values. Each pass
+  // starts 12 fabric cycles after the last write, the bound for a write to
+  // reach the core.
+  task automatic test_back_to_back_sets();
+    int done_before;
+    done_before = passes_done;
+    clear_events();
+
+    fabric_cycles(20);
+    transfer_clear();
+    transfer_add(1, FRAME_SIZE, 32'h0002_0003);
+    transfer_add(1, FRAME_SIZE, case_frame_size);
+    ahb_run();
+    fabric_cycles(20);
+    transfer_clear();
+    transfer_add(1, PENALTY_LO, 32'h3F3F_3F3F);
+    transfer_add(1, PENALTY_LO, case_penalty_lo);
+    ahb_run();
+    fabric_cycles(12);
+    add_pass(0);
+    wait_passes(done_before + 1, pass_limit());
+
+    fabric_cycles(20);
+    transfer_clear();
+    transfer_add(1, CTRL, 32'h0);
+    transfer_add(1, FRAME_SIZE, 32'h0002_0003);
+    transfer_add(1, PENALTY_LO, 32'h3F3F_3F3F);
+    transfer_add(1, PENALTY_HI, 32'h0000_0000);
+    transfer_add(1, OCCLUSION, 32'h0000_0000);
+    transfer_add(1, SEED, ~case_seed);
+    transfer_add(1, CTRL, 32'h1);
+    transfer_add(1, FRAME_SIZE, case_frame_size);
+    transfer_add(1, PENALTY_LO, case_penalty_lo);
+    transfer_add(1, PENALTY_HI, case_penalty_hi);
+    transfer_add(1, OCCLUSION, case_occlusion);
+    transfer_add(1, SEED, case_seed);
+    ahb_run();
+    fabric_cycles(12);
+    add_pass(1);
+    wait_passes(done_before + 2, pass_limit());
+    fabric_cycles(20);
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h1 << EVENT_PASS_DONE, "EVENTS after back-to-back setting writes");
   endtask
 
   // PASS NUMBERS APART
@@ -2448,6 +2497,102 @@ module midleton_me_tb;
     clear_events();
   endtask
 
+  // CLEAR AGAINST A NEW EVENT, IRQ
+  // DIRECTION_MISMATCH is set and enabled, so ahb_irq is high, and a write
+  // clears it while a second mismatch arrives near the same edge. The reads
+  // back to back after the write place the arrival. At the write's own edge
+  // the bit stays set and ahb_irq must not fall. One edge later ahb_irq must
+  // be low for exactly one cycle.
+  task automatic irq_mismatch_entry();
+    add_entry(KIND_SOF_ONLY, 0, 0);
+    entry_bwd_given[entry_count - 1] = 1;
+    entry_bwd[entry_count - 1][CUR] = 0;
+    entry_bwd[entry_count - 1][REF] = 1;
+  endtask
+
+  task automatic test_clear_meets_event();
+    int arrive;
+    int before_write;
+    int low_cycles;
+    int same_edge;
+    int next_edge;
+    bit seen [MAX_TRANSFERS];
+    logic [31:0] events;
+
+    // the event's delay, in reads from its sof words
+    clear_events();
+    fabric_cycles(4);
+    transfer_clear();
+    for (int i = 0; i < 24; i++) transfer_add(0, EVENTS, 0);
+    fork
+      ahb_run();
+      begin
+        fabric_cycles(1);
+        irq_mismatch_entry();
+      end
+    join
+    arrive = -1;
+    for (int i = 0; i < 24; i++) if (arrive < 0 && transfer_rdata[i][EVENT_DIRECTION_MISMATCH]) arrive = i;
+    if (arrive < 0) begin
+      fail("clear against a new event: DIRECTION_MISMATCH never arrived");
+      return;
+    end
+    ahb_write(IRQ_ENABLE, 32'h1 << EVENT_DIRECTION_MISMATCH);
+
+    same_edge = 0;
+    next_edge = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      before_write = arrive - 2 + trial % 2;
+      if (before_write < 1) before_write = 1;
+      fabric_cycles(30);
+      ahb_read(EVENTS, events);
+      if (!events[EVENT_DIRECTION_MISMATCH] || ahb_irq !== 1'b1) begin
+        fail($sformatf("clear against a new event, trial %0d: EVENTS %h and irq %b before the write", trial, events,
+                       ahb_irq));
+        continue;
+      end
+      transfer_clear();
+      for (int i = 0; i < before_write; i++) transfer_add(0, EVENTS, 0);
+      transfer_add(1, EVENTS, 32'h1 << EVENT_DIRECTION_MISMATCH);
+      for (int i = 0; i < 6; i++) transfer_add(0, EVENTS, 0);
+      low_cycles = 0;
+      fork
+        ahb_run();
+        begin
+          fabric_cycles(1);
+          #(0.3 * (trial % 4));
+          irq_mismatch_entry();
+        end
+        repeat (before_write + 12) begin
+          @(posedge fabric_clk);
+          #0.1;
+          if (ahb_irq !== 1'b1) low_cycles++;
+        end
+      join
+      for (int i = 0; i < transfer_count; i++) seen[i] = transfer_rdata[i][EVENT_DIRECTION_MISMATCH] === 1'b1;
+      if (verbose) $display("clear against a new event, trial %0d: reads after the write %b%b, irq low %0d cycles", trial,
+                            seen[before_write + 1], seen[before_write + 2], low_cycles);
+      if (seen[before_write + 1]) begin
+        same_edge++;
+        if (low_cycles != 0)
+          fail($sformatf("clear against a new event, trial %0d: event at the clearing edge, irq low %0d cycles", trial,
+                         low_cycles));
+      end else if (seen[before_write + 2]) begin
+        next_edge++;
+        if (low_cycles != 1)
+          fail($sformatf("clear against a new event, trial %0d: event one edge after the clear, irq low %0d cycles", trial,
+                         low_cycles));
+      end
+      ahb_read(EVENTS, events);
+      if (!events[EVENT_DIRECTION_MISMATCH]) irq_mismatch_entry();
+    end
+    $display("clear against a new event: %0d at the clearing edge, %0d one edge later", same_edge, next_edge);
+    if (same_edge == 0 || next_edge == 0) fail("clear against a new event: the sweep missed the clearing edge or the next");
+    ahb_write(IRQ_ENABLE, 32'h0);
+    fabric_cycles(30);
+    clear_events();
+  endtask
+
   // plane generator and FIFO overflow
   task automatic test_luma();
     int frame;
@@ -2500,6 +2645,8 @@ module midleton_me_tb;
     fabric_cycles(40);
     expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after clearing LUMA_OVERFLOW");
     test_luma_core_reset();
+    plane_word_in_core_reset(0);
+    plane_word_in_core_reset(1);
   endtask
 
   // LONG CORE RESET IN A LUMA FRAME
@@ -2540,6 +2687,64 @@ module midleton_me_tb;
     $display("plane frame %0d cut after %0d of %0d words", frame, plane_frame_taken[frame],
              frame_words[frame % luma_frames]);
     expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after the core reset in a luma frame");
+  endtask
+
+  // PLANE WORD WAITING AT A CORE RESET
+  // plane_wr_valid is cleared one edge after the readies, at edge 3 after the
+  // fall, so a word held on plane_wr is still offered in the first cycle of
+  // the reset. With take set, ready is high at edge 3 only and the word must
+  // be taken there. Otherwise it must be dropped.
+  task automatic plane_word_in_core_reset(bit take);
+    int frame;
+    int taken_before;
+    bit valid_after [5];
+    string what;
+    longint limit;
+    what = take ? "plane word taken at edge 3 of a core reset" : "plane word held through a core reset";
+    start_luma(0);
+    while (!(luma_frame_of[luma_pos] >= 0 && luma_pos >= luma_frame_start[luma_frame_of[luma_pos]] + 60 &&
+             pixels_to_sof() >= 150)) @(posedge vid_clk);
+    plane_hold = 1;
+    limit = core_cycle + 1000;
+    while (plane_wr_valid !== 1'b1 && core_cycle < limit) @(posedge core_clk);
+    if (plane_wr_valid !== 1'b1) begin
+      fail($sformatf("%s: no word waiting on plane_wr", what));
+      plane_hold = 0;
+      return;
+    end
+    frame = luma_frame_next();
+    plane_cut_until(frame + 1);
+    taken_before = plane_words_total;
+
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 0;
+    plane_resync = 1;
+    plane_resync_frame = frame + 1;
+    plane_resync_time = $realtime + 2.8 * core_period;
+    for (int e = 1; e <= 4; e++) begin
+      @(posedge core_clk);
+      #0.05;
+      valid_after[e] = plane_wr_valid;
+      if (e == 1 && take) plane_hold = 0;
+      if (e == 3 && plane_words_total != taken_before + int'(take))
+        fail($sformatf("%s: %0d words taken up to edge 3, expected %0d", what, plane_words_total - taken_before,
+                       int'(take)));
+    end
+    plane_hold = 0;
+    if (valid_after[2] !== 1'b1) fail($sformatf("%s: plane_wr_valid low after edge 2", what));
+    if (valid_after[3] !== 1'b0 || valid_after[4] !== 1'b0)
+      fail($sformatf("%s: plane_wr_valid %b and %b after edges 3 and 4", what, valid_after[3], valid_after[4]));
+    #40.0;
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1;
+    wait_plane_frames(plane_frames_complete + 2, 20000);
+    drain_luma();
+    $display("%s: plane frame %0d cut after %0d of %0d words", what, frame, plane_frame_taken[frame],
+             frame_words[frame % luma_frames]);
+    expect_reg(EVENTS, 32'hFFFF_FFFF, 32'h1 << EVENT_CORE_RESET, {what, ": EVENTS"});
+    clear_events();
   endtask
 
   // LEFT-NEIGHBOUR LOOP IN STATUS
