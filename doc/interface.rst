@@ -54,13 +54,10 @@ No input stream accepts a transfer while the logic behind it is in reset: the
 ``ready`` outputs are low from edge 2 after ``core_rst_n`` falls, and they stay
 low until at least the second edge after it rises. A word transferred at edge 2
 or before is taken and then lost with the rest of the core state. The two
-output streams drop a waiting word in a core reset, at different edges:
-
-- ``vec_out_valid`` is low from edge 2, together with the readies.
-- ``plane_wr_valid`` is a plain register and is cleared at edge 3. A word that
-  waits on ``plane_wr`` therefore stays valid in the first cycle of the reset,
-  and it is transferred at edge 3 if ``plane_wr_ready`` is high there. It is a
-  whole word of the frame that the reset cuts.
+output streams withdraw a waiting word in a core reset: ``vec_out_valid`` and
+``plane_wr_valid`` are low from edge 2, together with the readies. A word that
+waits on ``plane_wr`` is dropped, however ``plane_wr_ready`` is driven after
+edge 1. It is a whole word of the frame that the reset cuts.
 
 Ports
 -----
@@ -148,7 +145,7 @@ above (for the AHB outputs, from edge 2 after ``fabric_rst_n`` falls, with
      - 1
      - core
      - plane word to frame memory valid
-     - 0 from edge 3
+     - 0 from edge 2
    * - ``plane_wr_ready``
      - in
      - 1
@@ -766,7 +763,7 @@ Resets of one domain
    * - core
      - The running pass is aborted and every core register cleared, with the
        core copy of the settings. Stream readies and output valids are low
-       (``plane_wr_valid`` from edge 3). ``CONFIGURED`` is clear until a new
+       from edge 2. ``CONFIGURED`` is clear until a new
        set arrives.
      - The FIFO is flushed and the plane generator drops pixels up to the next
        ``luma_sof``. The fabric side sets ``CORE_RESET`` and sends the whole
@@ -857,9 +854,8 @@ below. Where the order is free, the table says so.
    * - A core reset and a luma line, the FIFO and ``plane_wr``
      - The partly filled word is dropped when the video side sees the reset,
        and pixels up to the next ``luma_sof`` after the hold are dropped. The
-       FIFO is emptied. A word waiting on ``plane_wr`` stays valid in the
-       first cycle of the reset and is taken at edge 3 if ``plane_wr_ready``
-       is high there. Otherwise it is dropped. No overflow is reported during
+       FIFO is emptied. A word waiting on ``plane_wr`` is withdrawn at edge 2
+       and dropped. No overflow is reported during
        the hold.
    * - A video reset and a word on ``plane_wr``
      - The word waiting on ``plane_wr`` stays valid until it is taken, because

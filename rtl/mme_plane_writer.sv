@@ -18,21 +18,26 @@ module mme_plane_writer (
   output logic         event_video_reset // one-cycle pulse
 );
 
+  logic valid_q;
   logic load;
   logic word_clk;
   logic video_reset_seen_last;
 
   // OUTPUT REGISTER
-  assign fifo_ready = ~plane_wr_valid | plane_wr_ready;
+  assign fifo_ready = ~valid_q | plane_wr_ready;
   assign load       = fifo_valid & fifo_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      plane_wr_valid <= 1'b0;
+      valid_q <= 1'b0;
     end else if (fifo_ready) begin
-      plane_wr_valid <= fifo_valid;
+      valid_q <= fifo_valid;
     end
   end
+
+  // A word still held when the reset reaches this logic is withdrawn at once,
+  // as on vec_out, so that the port offers nothing while the core is in reset.
+  assign plane_wr_valid = valid_q & rst_n;
 
   mme_clock_gate u_word_gate (
     .clk         (clk),

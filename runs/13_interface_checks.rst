@@ -4,8 +4,10 @@ Interface contention checks
 The interface note now gives the outcome wherever two requests meet on one
 register or resource (*Midleton-ME interface*, Requests that meet). Most
 outcomes were already exercised by the bench. We added three checks to
-existing runs for some that were not, and one of them makes the ``luma`` run
-fail. The RTL is unchanged.
+existing runs for some that were not. One of them made the ``luma`` run fail
+on the plane writer, whose valid stayed high in the first cycle of a core
+reset, and the RTL was then changed so that the port withdraws the word
+(last section).
 
 Back-to-back setting writes
 ---------------------------
@@ -136,6 +138,37 @@ gave no coverage or mutant figures, since both need every run to pass with no
 mutant on. Coverage and mutants were not run at the other commits, so the
 mutant draw was not repeated on the new checks.
 
+Plane writer in a core reset
+----------------------------
+
+The specification holds every output valid low while the core is in reset
+(*Midleton-ME interface*, Streams), and the bench checks that from the sample
+at edge 3. ``plane_wr_valid`` was a register with a synchronous reset, so it
+fell at edge 3, one edge after the readies and ``vec_out_valid``. A word that
+waited on ``plane_wr`` was still offered in the first cycle of the reset, and
+taken at edge 3 when the ready rose there. The plane writer now gates its
+valid with the synchronized reset, as the vector output does, and the FIFO
+side still follows the registered valid, so only the port changes.
+
+The new check expects the word to be withdrawn at edge 2 and never taken:
+``plane_wr_valid`` must be 1 after edge 1 and 0 after edges 2 to 4, and no
+word may be taken up to edge 3, with ready held low or raised for edge 3.
+With the bench of this change, the RTL before it fails ``luma`` as the record
+above says, and the fixed RTL passes every run
+(``--only design,bench -j4``, 17 of 17 items)::
+
+    ERROR 27375.705 ns [luma] an output valid is 01 while the core is in reset
+    ERROR 27376.692 ns [luma] plane word held through a core reset: plane_wr_valid 100 after edges 2 to 4
+    ERROR 31087.212 ns [luma] plane word with ready at edge 3 of a core reset: 1 words taken up to edge 3, expected 0
+
+The fixed run prints::
+
+    plane word held through a core reset: plane frame 19 cut after 0 of 6 words
+    plane word with ready at edge 3 of a core reset: plane frame 22 cut after 0 of 6 words
+
+The last two rows of the demo table above describe the check before this
+change, which expected the word at edge 3.
+
 What was not checked
 --------------------
 
@@ -149,6 +182,5 @@ What was not checked
   settings or status transfer, a video reset against a word already on
   ``plane_wr``, and the loss of events at a reset of their domain.
 - The plane checks of ``core_reset`` and of the earlier core reset in
-  ``luma`` allow no word of a cut frame after edge 2, one edge less than the
-  interface now gives. They pass because no word waited on ``plane_wr`` at
-  those resets.
+  ``luma`` allow no word of a cut frame after edge 2, which the interface now
+  gives too. No word waited on ``plane_wr`` at those resets.

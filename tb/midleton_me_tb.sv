@@ -2690,17 +2690,17 @@ module midleton_me_tb;
   endtask
 
   // PLANE WORD WAITING AT A CORE RESET
-  // plane_wr_valid is cleared one edge after the readies, at edge 3 after the
-  // fall, so a word held on plane_wr is still offered in the first cycle of
-  // the reset. With take set, ready is high at edge 3 only and the word must
-  // be taken there. Otherwise it must be dropped.
+  // plane_wr_valid falls with the readies, once the reset reaches the logic
+  // at edge 2 after the fall, so a word held on plane_wr is withdrawn there.
+  // With take set, ready is high at edge 3 only, and the word must still be
+  // dropped.
   task automatic plane_word_in_core_reset(bit take);
     int frame;
     int taken_before;
     bit valid_after [5];
     string what;
     longint limit;
-    what = take ? "plane word taken at edge 3 of a core reset" : "plane word held through a core reset";
+    what = take ? "plane word with ready at edge 3 of a core reset" : "plane word held through a core reset";
     start_luma(0);
     while (!(luma_frame_of[luma_pos] >= 0 && luma_pos >= luma_frame_start[luma_frame_of[luma_pos]] + 60 &&
              pixels_to_sof() >= 150)) @(posedge vid_clk);
@@ -2727,14 +2727,14 @@ module midleton_me_tb;
       #0.05;
       valid_after[e] = plane_wr_valid;
       if (e == 1 && take) plane_hold = 0;
-      if (e == 3 && plane_words_total != taken_before + int'(take))
-        fail($sformatf("%s: %0d words taken up to edge 3, expected %0d", what, plane_words_total - taken_before,
-                       int'(take)));
+      if (e == 3 && plane_words_total != taken_before)
+        fail($sformatf("%s: %0d words taken up to edge 3, expected 0", what, plane_words_total - taken_before));
     end
     plane_hold = 0;
-    if (valid_after[2] !== 1'b1) fail($sformatf("%s: plane_wr_valid low after edge 2", what));
-    if (valid_after[3] !== 1'b0 || valid_after[4] !== 1'b0)
-      fail($sformatf("%s: plane_wr_valid %b and %b after edges 3 and 4", what, valid_after[3], valid_after[4]));
+    if (valid_after[1] !== 1'b1) fail($sformatf("%s: plane_wr_valid low after edge 1", what));
+    if (valid_after[2] !== 1'b0 || valid_after[3] !== 1'b0 || valid_after[4] !== 1'b0)
+      fail($sformatf("%s: plane_wr_valid %b%b%b after edges 2 to 4", what, valid_after[2], valid_after[3],
+                     valid_after[4]));
     #40.0;
     @(posedge core_clk);
     #(core_period * 0.4);
