@@ -51,6 +51,10 @@ EQUIV_JOB_CMD = sed -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@TH
 # From the job's own folder, which must be no link: $(EQUIV_CMD)
 EQUIV_CMD = $(EQCHECK) --config job.yaml
 
+# INTEGRATION VIEWS
+# Settings of laypnr's own, sourced in each session of flow/handoff_views.tcl
+HANDOFF_SETUP := tools/handoff_setup.tcl
+
 # SIMULATION
 SIM_CMD = $(POPPY) sim
 
