@@ -35,7 +35,7 @@ include scripts/scan.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo handoff signoff ci clean
+.PHONY: cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo handoff view-check view-check-sta view-check-demo signoff ci clean
 
 # CELL LIST
 cells: $(CELLS_DIR)/approved.txt
@@ -161,9 +161,10 @@ doc/images/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def $(call stamp,flow/layo
 # Routed database, GDS, abstract LEF, Liberty of both corners, netlist,
 # parasitics, the constraints of both modes, and the cell-list and Vt reports.
 HANDOFF_DIR := build/handoff
-HANDOFF_ENV  = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef OUT_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV  = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef OUT_DIR=$(HANDOFF_DIR) \
+               HANDOFF_SETUP=$(HANDOFF_SETUP)
 
-handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(CELLS_DIR)/approved.txt flow/handoff_views.tcl
+handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(CELLS_DIR)/approved.txt flow/handoff_views.tcl $(HANDOFF_SETUP)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_ENV) CORNER=slow MODE=func MODE_SDC=$(FUNC_SDC) LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' \
@@ -184,6 +185,76 @@ handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(CELLS_DIR)/appr
 	$(PYTHON) scripts/check_cells.py $(FLOW_RESULTS)/6_final.def --approved $(CELLS_DIR)/approved.txt > $(HANDOFF_DIR)/cell_list_report.txt
 	$(PYTHON) scripts/check_vt.py $(FLOW_RESULTS)/6_final.def > $(HANDOFF_DIR)/vt_report.txt
 	ls $(HANDOFF_DIR)
+
+# VIEW CHECK
+# Each timing view is read back as the one cell of a wrapper and its port timing is compared
+# with flat timing of the handed-off layout at the same corner and mode, from the same SDC.
+# The flat session has the settings that the views were written with.
+VIEW_DIR       := build/views
+VIEW_TOLERANCE := 5
+VIEW_FLAT      := $(PNR_EXE) -no_init
+VIEW_FLAT_ENV   = ODB_FILE=$(HANDOFF_DIR)/$(TOP).odb SPEF_FILE=$(HANDOFF_DIR)/$(TOP).spef HANDOFF_SETUP=$(HANDOFF_SETUP)
+
+# The same with flat timing in OpenROAD's timer, which reads the layout as DEF
+VIEW_STA       := openroad -no_splash -no_init -threads 1
+VIEW_STA_ENV    = DEF_FILE=$(FLOW_RESULTS)/6_final.def LEF_FILES='$(FLOW_LEFS)' SPEF_FILE=$(HANDOFF_DIR)/$(TOP).spef
+
+# $(call view_timing,NAME,LIBERTY,MODE,VIEW,FLAT COMMAND,FLAT SETTINGS): both sessions into $(VIEW_DIR)/NAME
+define view_timing
+	@mkdir -p $(VIEW_DIR)/$(1)
+	SESSION=flat TOP=$(TOP) $(6) LIB_FILES='$(2)' SDC_FILE=$(HANDOFF_DIR)/$(TOP)_$(3).sdc \
+	  OUT_FILE=$(VIEW_DIR)/$(1)/flat.tsv $(5) -exit flow/port_timing.tcl > $(VIEW_DIR)/$(1)/flat.log 2>&1 \
+	  || { tail -5 $(VIEW_DIR)/$(1)/flat.log; exit 1; }
+	SESSION=view TOP=$(TOP) VIEW_LIB=$(4) REFERENCES=$(VIEW_DIR)/$(1)/flat.tsv \
+	  SDC_FILE=$(HANDOFF_DIR)/$(TOP)_$(3).sdc OUT_FILE=$(VIEW_DIR)/$(1)/view.tsv \
+	  $(PNR_EXE) -no_init -exit flow/port_timing.tcl > $(VIEW_DIR)/$(1)/view.log 2>&1 \
+	  || { tail -5 $(VIEW_DIR)/$(1)/view.log; exit 1; }
+endef
+
+# $(call view_compare,NAMES): one table each, failing when any of them fails
+define view_compare
+	@status=0; for view in $(1); do \
+	  $(PYTHON) scripts/compare_views.py $(VIEW_DIR)/$$view/flat.tsv $(VIEW_DIR)/$$view/view.tsv --name $$view \
+	    --tolerance $(VIEW_TOLERANCE) > $(VIEW_DIR)/$$view/compare.txt || status=1; \
+	  cat $(VIEW_DIR)/$$view/compare.txt; echo; \
+	done; exit $$status
+endef
+
+view-check:
+	$(call view_timing,func_slow,$(SS_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(call view_timing,func_fast,$(FF_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(call view_timing,shift_slow,$(SS_LIBS) $(MACRO_LIBS),shift,$(HANDOFF_DIR)/$(TOP)_shift_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(call view_compare,func_slow func_fast shift_slow)
+
+view-check-sta:
+	$(call view_timing,sta_func_slow,$(SS_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(VIEW_STA),$(VIEW_STA_ENV))
+	$(call view_timing,sta_func_fast,$(FF_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(VIEW_STA),$(VIEW_STA_ENV))
+	$(call view_timing,sta_shift_slow,$(SS_LIBS) $(MACRO_LIBS),shift,$(HANDOFF_DIR)/$(TOP)_shift_slow.lib,$(VIEW_STA),$(VIEW_STA_ENV))
+	$(call view_compare,sta_func_slow sta_func_fast sta_shift_slow)
+
+# The slow view read against fast flat timing must fail on its clock-to-output arcs, a
+# table without one port must fail on that port, and one with an unreadable time must stop.
+view-check-demo:
+	$(call view_timing,demo,$(FF_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(PYTHON) scripts/compare_views.py $(VIEW_DIR)/demo/flat.tsv $(VIEW_DIR)/demo/view.tsv --name slow_as_fast \
+	  --tolerance $(VIEW_TOLERANCE) > $(VIEW_DIR)/demo/slow_as_fast.txt; status=$$?; \
+	  grep -v '^fault' $(VIEW_DIR)/demo/slow_as_fast.txt; echo "$$(grep -c '^fault' $(VIEW_DIR)/demo/slow_as_fast.txt) fault lines"; \
+	  if [ $$status -ne 1 ] || ! grep -q '^fault: plane_wr_data\[0\] hold: arrival' $(VIEW_DIR)/demo/slow_as_fast.txt; then \
+	    echo "view-check-demo: the slow view passed as the fast one"; exit 1; fi; \
+	  echo "view-check-demo: the slow view read as the fast one failed, as expected"
+	grep -v 'vec_in_ready' $(VIEW_DIR)/demo/flat.tsv > $(VIEW_DIR)/demo/missing_port.tsv
+	$(PYTHON) scripts/compare_views.py $(VIEW_DIR)/demo/missing_port.tsv $(VIEW_DIR)/demo/flat.tsv --name missing_port \
+	  > $(VIEW_DIR)/demo/missing_port.txt; status=$$?; grep -E '^(fault|VIEW)' $(VIEW_DIR)/demo/missing_port.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^fault: vec_in_ready is missing from the flat timing' $(VIEW_DIR)/demo/missing_port.txt; then \
+	    echo "view-check-demo: a table without vec_in_ready passed"; exit 1; fi; \
+	  echo "view-check-demo: the table without vec_in_ready failed, as expected"
+	{ grep -v '^end' $(VIEW_DIR)/demo/flat.tsv; printf 'port\tvec_in_ready\toutput\tsetup\t12.5ps\t0\t0\t0\tx\nend\n'; } \
+	  > $(VIEW_DIR)/demo/unparsed.tsv
+	$(PYTHON) scripts/compare_views.py $(VIEW_DIR)/demo/flat.tsv $(VIEW_DIR)/demo/unparsed.tsv --name unparsed \
+	  > $(VIEW_DIR)/demo/unparsed.txt 2>&1; status=$$?; cat $(VIEW_DIR)/demo/unparsed.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q 'not a number' $(VIEW_DIR)/demo/unparsed.txt; then \
+	    echo "view-check-demo: a line with a time in words passed"; exit 1; fi; \
+	  echo "view-check-demo: the table with an unreadable time failed, as expected"
 
 # WHOLE SIGN-OFF
 # From a clean checkout: the layout to GDS, the own scripts on the final

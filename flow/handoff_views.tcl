@@ -16,6 +16,7 @@ read_sdc $::env(MODE_SDC)
 read_spef $::env(SPEF_FILE)
 
 # VIEWS
+source $::env(HANDOFF_SETUP)
 set out $::env(OUT_DIR)
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(CORNER) $out/${design}_$::env(CORNER).lib
