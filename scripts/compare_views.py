@@ -52,8 +52,7 @@ def read_table(path):
                 rows[(fields[1], fields[3])] = None
             elif kind == "port" and len(fields) == 9 and fields[3] in ("setup", "hold"):
                 directions[fields[1]] = fields[2]
-                slack, arrival, required = (number(value, path, line_number) for value in fields[4:7])
-                crpr = None if fields[7] == "-" else number(fields[7], path, line_number)
+                slack, arrival, required, crpr = (number(value, path, line_number) for value in fields[4:8])
                 rows[(fields[1], fields[3])] = dict(slack=slack, arrival=arrival, required=required,
                                                     crpr=crpr, other=fields[8])
             elif kind == "arrival" and len(fields) == 3 and fields[2] == "none":
@@ -126,10 +125,7 @@ def main():
                 faults.append(f"{port} has no arrival on one side")
                 continue
             difference = view_arrival[check] - flat_arrival[check]
-            if flat_row["crpr"] is None:
-                entry["crpr"] = None
-            elif entry["crpr"] is not None:
-                entry["crpr"] = max(entry["crpr"], abs(flat_row["crpr"]))
+            entry["crpr"] = max(entry["crpr"], abs(flat_row["crpr"]))
             what = f"arrival {view_arrival[check]:.2f} ps in the view and {flat_arrival[check]:.2f} ps flat"
         else:
             difference = view_row["slack"] - flat_row["slack"]
@@ -152,7 +148,7 @@ def main():
             else:
                 cells += [f"{entry[check][0]:+.2f}", entry[check][1]]
         print(f"{group:24} {direction:6} {len(entry['ports']):5}  {cells[0]:>10} {cells[1]:24} "
-              f"{cells[2]:>10} {cells[3]:24} {'-' if entry['crpr'] is None else format(entry['crpr'], '6.2f'):>6}")
+              f"{cells[2]:>10} {cells[3]:24} {entry['crpr']:6.2f}")
     for port, commands in sorted(exceptions.items()):
         print(f"not judged: {port} has {', '.join(sorted(commands))} in the constraints, which the view leaves out")
     for fault in faults:
