@@ -38,15 +38,19 @@ proc report_ports {} {
         continue
       }
       set other [expr {$direction eq "input" ? [get_property $worst endpoint] : [get_property $worst startpoint]}]
+      set figures [list [format %.3f [get_property $worst slack]] [time_ps [$worst data_arrival_time]] \
+        [time_ps [$worst data_required_time]]]
+      set other [get_full_name $other]
+
+      # The path end has no property for the credit, so it is read from a report. A report
+      # deletes the path ends found before it, so none is used after this.
       set crpr 0.000
       if {$direction eq "output"} {
-        # The path end has no property for it, so the credit is read from the report
         with_output_to_variable report [list report_checks -to $port -path_delay $delay -format json]
         if {![regexp {"crpr": ([-0-9.e+]+)} $report -> credit]} { error "no reconvergence credit for $name: $report" }
         set crpr [time_ps $credit]
       }
-      emit port $name $direction $check [format %.3f [get_property $worst slack]] \
-        [time_ps [$worst data_arrival_time]] [time_ps [$worst data_required_time]] $crpr [get_full_name $other]
+      emit port $name $direction $check {*}$figures $crpr $other
     }
   }
 }
