@@ -195,7 +195,9 @@ VIEW_TOLERANCE := 5
 VIEW_FLAT      := $(PNR_EXE) -no_init
 VIEW_FLAT_ENV   = ODB_FILE=$(HANDOFF_DIR)/$(TOP).odb SPEF_FILE=$(HANDOFF_DIR)/$(TOP).spef HANDOFF_SETUP=$(HANDOFF_SETUP)
 
-# The same with flat timing in OpenROAD's timer, which reads the layout as DEF
+# The same with flat timing in OpenROAD's timer, which reads the layout as DEF. Shift mode is
+# left out: with scan_en at 1 the timer passes no rising edge through the clock gates, so the
+# registers behind them, the reference registers among them, have no clock.
 VIEW_STA       := openroad -no_splash -no_init -threads 1
 VIEW_STA_ENV    = DEF_FILE=$(FLOW_RESULTS)/6_final.def LEF_FILES='$(FLOW_LEFS)' SPEF_FILE=$(HANDOFF_DIR)/$(TOP).spef
 
@@ -229,8 +231,7 @@ view-check:
 view-check-sta:
 	$(call view_timing,sta_func_slow,$(SS_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(VIEW_STA),$(VIEW_STA_ENV))
 	$(call view_timing,sta_func_fast,$(FF_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(VIEW_STA),$(VIEW_STA_ENV))
-	$(call view_timing,sta_shift_slow,$(SS_LIBS) $(MACRO_LIBS),shift,$(HANDOFF_DIR)/$(TOP)_shift_slow.lib,$(VIEW_STA),$(VIEW_STA_ENV))
-	$(call view_compare,sta_func_slow sta_func_fast sta_shift_slow)
+	$(call view_compare,sta_func_slow sta_func_fast)
 
 # The slow view read against fast flat timing must fail on its clock-to-output arcs, a
 # table without one port must fail on that port, and one with an unreadable time must stop.
