@@ -1,49 +1,280 @@
 Integration notes
 =================
 
-Midleton-ME is delivered as one hard block, ``midleton_me``, with its routed
-database, GDS, LEF, Liberty, netlist, parasitics and the constraints of both
-modes, which ``make handoff`` writes into ``build/handoff``. These notes cover
-what the chip level must provide around it.
+Midleton-ME is delivered as one hard block, ``midleton_me``, on a die of
+283.043 x 190.038 um. ``make handoff`` writes its views from the final layout
+into ``build/handoff``, and ``make view-check`` reads the timing views back
+against flat timing of that layout. The figures below are those of run 15's
+layout and of the view check in the run record *Hand-off timing views against
+flat timing*. The release layout gets both runs again. These notes cover what
+each view stands for and what the chip level must add around the block.
 
-- The Liberty models come one corner at a time, slow and fast, for the
-  functional mode, with a slow model of the shift mode beside them. They
-  drive the inputs ideally, so the chip level adds its own drivers. They leave
-  out the exceptions given with ``-through`` or ``-to``. Of those, only the
-  ones on ``scan_en`` reach a port, so the models time ``scan_en`` against
-  every clock, which is tighter than the block needs.
-- The abstract LEF has the pins on M4 and M5 and the M9 supply straps as pins
-  of ``VDD`` and ``VSS``.
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+     - Stands for
+     - Leaves out
+   * - routed database, GDS
+     - ``midleton_me.odb``, ``.gds``
+     - copies of the final layout
+     - the block as signed off
+     -
+   * - abstract LEF
+     - ``midleton_me.lef``
+     - abstract of the routed block, occupied layers blocked whole
+     - pins on M4 and M5, the M9 straps as pins of ``VDD`` and ``VSS``
+     - antenna figures of the pins
+   * - functional model, slow
+     - ``midleton_me_slow.lib``
+     - timing model of the routed block with its SPEF, in a session with only
+       the SS cell libraries loaded, from the functional constraints with
+       ideal inputs
+     - SS, 0.63 V, 100 C, functional mode
+     - see `Using the timing models`_
+   * - functional model, fast
+     - ``midleton_me_fast.lib``
+     - as above with only the FF libraries loaded
+     - FF, 0.77 V, 0 C, functional mode
+     - as above
+   * - shift model
+     - ``midleton_me_shift_slow.lib``
+     - as the slow model, from the shift constraints
+     - SS, shift mode
+     - as above
+   * - netlist, parasitics
+     - ``midleton_me.v``, ``.spef``
+     - the final netlist and its one extraction, which serves every corner
+     - flat timing of the chip
+     -
+   * - constraints
+     - ``midleton_me_func.sdc``, ``midleton_me_shift.sdc``
+     - the constraints of each mode as the slow session applied them
+     - flat timing of the chip
+     - nothing; the reference registers of the port delays are named
+   * - cell list, Vt report
+     - ``approved_cells.txt``, ``cell_list_report.txt``, ``vt_report.txt``
+     - the approved list and the checks of the final DEF against it
+     - 0 of 50,197 instances off the list, 1.93% SLVT
+     -
+
+The SRAMs have a typical Liberty view only, which every corner uses with
+twice the cell derate (0.90 early, 1.10 late). Every figure that rests on a
+path through an SRAM is therefore an estimate, in the models and in flat
+timing alike. No port's worst path in the view check starts or ends at an
+SRAM, but the minimum periods on the clock pins of the models (908.4 ps for
+``core_clk`` at SS) include such paths.
+
+Using the timing models
+-----------------------
+
+Each model was written in a session with one corner loaded, and read back
+within 1 ps of flat timing of the block at every judged port. Its use at the
+chip level needs the following.
+
+- **Derates.** The setup and hold arcs of the inputs already hold the block's
+  derates (0.95 early and 1.05 late on cells and wires). The clock-to-output
+  arcs hold none. Apply those derates to the block's instance (global
+  ``set_timing_derate -cell_delay`` does), or the outputs read 20 to 38 ps
+  optimistic at SS.
+- **Drivers and loads.** The inputs are modelled with an ideal driver, so the
+  chip level adds its own drivers once. The block was signed off with a
+  ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output.
+- **Port budgets.** The budgets count from a reference register near the mean
+  clock arrival inside the block, which the models have no pin for. Add that
+  register's arrival to each input budget (late for setup, early for hold) and
+  take it off each output budget (early for setup, late for hold):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - Reference register
+       - SS, early to late
+       - FF, early to late
+     * - ``core_clk``
+       - ``u_core.u_ref_path.u_aligner.g_stage[6].g_row.value[53]``
+       - 203.0 to 238.9 ps
+       - 125.8 to 147.1 ps
+     * - ``vid_clk``
+       - ``u_luma_fifo.g_entry[2].word[103]``
+       - 195.4 to 231.1 ps
+       - 124.1 to 145.6 ps
+     * - ``fabric_clk``
+       - ``u_settings.set_held[34]``
+       - 211.9 to 248.0 ps
+       - 131.4 to 152.9 ps
+
+  Sign-off picks its own reference registers, and its report for run 15
+  gives 233.7, 224.1 and 241.1 ps for them at SS.
+- **Output slack.** The router's flat timing credits the clock path that the
+  launching register shares with the reference register, up to 14 ps on the
+  core outputs and 23 ps on the fabric outputs at SS (8 and 13 at FF).
+  OpenROAD's timer, which sign-off uses, gives no such credit at the ports,
+  and neither can the models, so their output slack equals its.
+- **Exceptions.** The models leave out the exceptions that end on inner cells.
+  The only ones that start at a port are those of the raw resets (see
+  `Clocks and resets`_), so the models time the resets as plain inputs of
+  their clock.
+
+Ports
+-----
+
+In functional mode the budgets are the share of the period spent outside the
+block, as maxima, with minima of 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``cur_rd_*``, ``ref_rd_*``
+     - ``core_clk``
+     - 375 ps
+     - 330 ps
+   * - ``vec_in_*``
+     - ``core_clk``
+     - 420 ps
+     - 420 ps
+   * - ``plane_wr_*``, ``vec_out_*``
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``core_clk``
+     - 375 ps
+     - 375 ps
+   * - ``luma_*``
+     - ``vid_clk``
+     - 1500 ps
+     -
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - ``vid_clk``
+     - 1500 ps
+     - 1500 ps
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 1250 ps
+     - 1100 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``fabric_clk``
+     - 1000 ps
+     - 1000 ps
+
+The scan ports thus get 40% of their clock outside the block in functional
+mode, the same share as in shift mode, where all three clocks run at 10 ns in
+phase and every port gets 4 ns each way. ``scan_en`` is held at 0 by case
+analysis in functional mode and at 1 in shift mode, so neither mode times it.
+The chip must hold it low in functional mode.
+
+With these budgets the models read, at the worst port (resets aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - functional, SS
+     - +60.0 ps (``cur_rd_valid``)
+     - +14.3 ps (``vec_in_data[9]``)
+     - +111.2 ps (``plane_wr_data[93]``)
+     - +85.4 ps (``vec_out_data[62]``)
+   * - functional, FF
+     - +248.8 ps (``vec_out_ready``)
+     - +1.7 ps (``ahb_hwdata[0]``)
+     - +251.0 ps (``vec_out_valid``)
+     - +36.8 ps (``vec_out_data[62]``)
+
+Hold margin
+-----------
+
+Inside the block the worst hold slack at sign-off was +6.0 ps at FF (run 15).
+Flat timing of a chip with the block's netlist and SPEF may read hold inside
+the block 4 to 6 ps worse than the block alone, so the chip level must run
+flat hold at FF and expect margins near zero there. At the ports, the FF
+model gives ``ahb_hwdata[0]`` only +1.7 ps of hold with an ideal driver, so
+the chip's earliest arrival there, its driver included, may come at most
+1.7 ps before the reference arrival. With the sign-off driver the same port
+had +7.9 ps.
 
 Clocks and resets
 -----------------
 
-- ``core_clk`` comes from the block's own PLL at 1.067 GHz, four times the
-  266.7 MHz ``vid_clk``. ``fabric_clk`` is the 400 MHz fabric clock. We treat
-  all three as asynchronous, so no phase relation is needed between them.
-- Every clock must run while its reset is low, because every register has a
-  synchronous reset from a two-flop synchronizer.
-- A reset pulse of any length that reaches a domain's logic holds that
-  domain in reset for at least 30 ns, so the other domains always see it. A
-  pulse shorter than one clock period may be missed and then resets nothing.
-- In shift mode every clock runs at 100 MHz and the tester drives the three
-  clocks in phase. ``scan_en`` must be low in functional mode.
+- ``core_clk`` runs at 1.067 GHz (937 ps), ``vid_clk`` at 266.7 MHz (3749 ps)
+  and ``fabric_clk`` at 400 MHz (2500 ps). The three are asynchronous to each
+  other, and every crossing inside the block is synchronized.
+- Every register has a synchronous reset from a two-flop synchronizer, so
+  every clock must run while its reset is low. A reset that reaches a domain
+  holds it for at least 30 ns. A pulse on a reset port shorter than one clock
+  period may be missed and then resets nothing.
+- The raw resets are asynchronous. The block's constraints give each one core
+  period (937 ps) from its port to the first synchronizer stage and no hold
+  check, and the block uses 456 ps of it on ``core_rst_n``, 401 ps on
+  ``vid_rst_n`` and 344 ps on ``fabric_rst_n`` at SS. The models time the
+  resets against their clocks instead, with setup and hold arcs, which the
+  chip level should take as asynchronous paths.
+- In shift mode the tester drives the three clocks in phase at 100 MHz.
+
+Power
+-----
+
+Static IR drop has one budget of 2.5% of the supply on each rail, from the
+chip's supply to every cell. Sign-off measures the block's part from ideal
+supplies at its bump pads: 1.98% on VDD and 1.34% on VSS in run 15. The
+chip level therefore has 0.52% on VDD and 1.16% on VSS (3.6 and 8.1 mV at
+0.7 V) for the package, the bumps and everything above the block's M9. The
+block drew 87.5 mW at sign-off, 65.3 mW of it in the 13 SRAMs.
+
+The block's grid ends in M9 straps 2 um wide at a 10.8 um pitch, north to
+south, over M8 straps east to west. Its drop assumes this bump plan, in the
+block's coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pads
+     - 16 um square, flip-chip, wholly on the die
+   * - rows
+     - five, 40 um apart, centres at y = 10 to 170 um
+   * - columns
+     - eleven, 25 um apart, centres at x = 14 to 264 um
+   * - rails
+     - VDD and VSS alternate along a row, and each row starts with the other
+       rail (VDD first at x = 14, y = 10 um)
+   * - count
+     - 28 VDD and 27 VSS bumps
+   * - feed
+     - every M9 strap of the pad's rail under the pad, along the pad's length
+
+The columns are matched to the M9 strap offset, so that every SRAM has a strap
+of each rail under a pad. Moving the bumps or the straps leaves some SRAM fed
+from a distant pad only.
 
 Streams
 -------
 
-- The five streams face the adjacent frame-memory controller on the north
-  edge. Their budgets count from the mean clock arrival at the block's port
-  registers (375 ps in and 330 ps out on the plane reads, 420 ps on
-  ``vec_in``, 470 ps on ``plane_wr`` and ``vec_out``).
-- ``ready`` never depends on ``valid`` in the same cycle, and every stream port
-  is registered inside the block.
-- A pass needs the three inputs of ``interface.rst`` in order. The controller
-  sends the plane words of the current and reference frames with ``sof`` and
-  the same ``bwd`` bit on both, and the forward field on ``vec_in``. It numbers
-  the passes modulo 16 on all three inputs, so that the block can bring them
-  back to one pass after a core reset. For the
-  first forward pass after start-up a field of zero records serves.
+- The five streams face the frame-memory controller on the north edge. Every
+  stream port is registered inside the block, and ``ready`` never depends on
+  ``valid`` in the same cycle.
+- A pass needs the three inputs of the interface description (*Midleton-ME
+  interface*, Passes) in order. The controller sends the plane words of the
+  current and reference frames with ``sof`` and the same ``bwd`` bit on both,
+  and the forward field on ``vec_in``. It numbers the passes modulo 16 on all
+  three inputs, so that the block can bring them back to one pass after a
+  core reset. For the first forward pass after start-up a field of zero
+  records serves.
 
 Registers and interrupts
 ------------------------
@@ -51,8 +282,8 @@ Registers and interrupts
 - The AHB-Lite slave answers with zero wait states and 32-bit accesses only.
   Software writes ``FRAME_SIZE``, the penalties, the threshold and the seed,
   then sets ``CTRL.ENABLE``. Changes take effect at the next pass.
-- ``ahb_irq`` is a level, high while an enabled ``EVENTS`` bit is set. Software
-  clears the bits by writing 1.
+- ``ahb_irq`` is a level, high while an enabled ``EVENTS`` bit is set.
+  Software clears the bits by writing 1.
 
 Placement at the chip level
 ---------------------------
@@ -61,5 +292,4 @@ Placement at the chip level
   block keeps that corner free of cells and of M1 to M4.
 - Luma pins are on the west edge above the keep-out, the AHB-Lite and scan
   pins on the south edge east of it, and the stream pins on the north edge.
-- Signals use M1 to M7. The supply straps are on M8 (horizontal) and M9
-  (vertical), and the chip's grid connects to the M9 straps.
+- Signals use M1 to M7. The chip's grid connects to the M9 straps.
