@@ -54,9 +54,10 @@ Hand-off views
      -
    * - constraints
      - ``midleton_me_func.sdc``, ``midleton_me_shift.sdc``
-     - the constraints of each mode as the slow session applied them
+     - the constraints of each mode as the slow session applied them, port
+       delays with their reference registers
      - flat timing of the chip
-     - nothing; the reference registers of the port delays are named
+     -
    * - cell list, Vt report
      - ``approved_cells.txt``, ``cell_list_report.txt``, ``vt_report.txt``
      - the approved list and the checks of the final DEF against it
@@ -79,9 +80,9 @@ chip level needs the following.
 
 - **Derates.** The setup and hold arcs of the inputs already hold the block's
   derates (0.95 early and 1.05 late on cells and wires). The clock-to-output
-  arcs hold none. Apply those derates to the block's instance (global
-  ``set_timing_derate -cell_delay`` does), or the outputs read 20 to 38 ps
-  optimistic at SS.
+  arcs hold none. Apply those derates to the block's instance, as a global
+  ``set_timing_derate`` does, or the outputs read 20 to 38 ps optimistic at
+  SS.
 - **Drivers and loads.** The inputs are modelled with an ideal driver, so the
   chip level adds its own drivers once. The block was signed off with a
   ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output.
@@ -201,7 +202,7 @@ Hold margin
 Inside the block the worst hold slack at sign-off was +6.0 ps at FF (run 15).
 Flat timing of a chip with the block's netlist and SPEF may read hold inside
 the block 4 to 6 ps worse than the block alone, so the chip level must run
-flat hold at FF and expect margins near zero there. At the ports, the FF
+flat hold at FF and expect 0 to 2 ps there. At the ports, the FF
 model gives ``ahb_hwdata[0]`` only +1.7 ps of hold with an ideal driver, so
 the chip's earliest arrival there, its driver included, may come at most
 1.7 ps before the reference arrival. With the sign-off driver the same port
@@ -221,8 +222,8 @@ Clocks and resets
   period (937 ps) from its port to the first synchronizer stage and no hold
   check, and the block uses 456 ps of it on ``core_rst_n``, 401 ps on
   ``vid_rst_n`` and 344 ps on ``fabric_rst_n`` at SS. The models time the
-  resets against their clocks instead, with setup and hold arcs, which the
-  chip level should take as asynchronous paths.
+  resets against their clocks instead, with setup and hold arcs. The chip
+  level should set these false, as the block's constraints do for hold.
 - In shift mode the tester drives the three clocks in phase at 100 MHz.
 
 Power

@@ -7,9 +7,11 @@ the same corner and mode, from the same SDC. The layout is run 15's (commit
 ce14cff, the layout of the record *Rebuild on a new machine and more DRC
 draws*), taken from a copy of that run's results. The views were written again
 at commit 0fe9357 with the functional constraints of commit 264af2e, in which
-the scan ports get 40% of their clock outside the block, and all figures below
-come from that commit's scripts. The final release run
-will rerun ``make handoff`` and ``make view-check`` on its own layout.
+the scan ports get 40% of their clock outside the block. The figures below
+come from that commit's scripts, except for the first views under *AHB read
+data*, which were written and checked without the settings file. The final
+release run will rerun ``make handoff`` and ``make view-check`` on its own
+layout.
 
 Method
 ------
@@ -293,8 +295,9 @@ What the views leave out
   the SRAMs). The clock-to-output arcs hold none, so the reader must derate
   the block's instance. With the two global derate lines taken out of the
   func slow session by hand (``grep -v`` on the hand-off SDC, then the view
-  session of ``flow/port_timing.tcl``), the inputs stayed within 0.33 ps and
-  the outputs moved by 20.4 to 38.3 ps, 508 faults in all.
+  session of ``flow/port_timing.tcl``), the inputs stayed within 0.11 ps,
+  while the largest output difference of each group was 20.4 to 38.3 ps,
+  with 508 faults in all.
 - **Reconvergence credit at the outputs.** The router's flat output slack
   includes up to 13.97 ps (slow) and 8.28 ps (fast) on core outputs and 22.80
   and 12.61 ps on the fabric outputs, credited between the reference register
