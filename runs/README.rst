@@ -240,3 +240,58 @@ taps, fill and decap; area is standard-cell area.
      - n/a
      - n/a
      - ``13_interface_checks.rst``
+   * - 21
+     - 264af2e
+     - ``--only sdc,timing`` on run 15's layout, scan ports 40% in functional mode
+     - +23.9 sign-off
+     - 0
+     - +6.0 sign-off
+     - n/a
+     - n/a
+     - 7,803
+     - 50,197
+     - ``14_closure.rst``
+   * - 22
+     - 264af2e
+     - GDS and whole sign-off from an empty build folder, SIGNOFF PASS
+     - +36.6 sign-off
+     - 0
+     - +8.2 sign-off
+     - 0
+     - 0
+     - 7,737
+     - 49,493
+     - ``14_closure.rst``
+   * - 23
+     - 264af2e
+     - sign-off with ``--record`` on run 22's build, SIGNOFF PASS
+     - +36.6 sign-off
+     - 0
+     - +8.2 sign-off
+     - 0
+     - 0
+     - 7,737
+     - 49,493
+     - ``14_closure.rst``
+   * - 24
+     - eef852a
+     - GDS and whole sign-off from an empty build folder, plane writer change, FAIL on ``record`` only
+     - +100.1 sign-off
+     - 0
+     - +2.7 sign-off
+     - 0
+     - 0
+     - 7,702
+     - 48,686
+     - ``14_closure.rst``
+   * - 25
+     - eef852a
+     - sign-off with ``--record`` on run 24's build, SIGNOFF PASS
+     - +100.1 sign-off
+     - 0
+     - +2.7 sign-off
+     - 0
+     - 0
+     - 7,702
+     - 48,686
+     - ``14_closure.rst``
