@@ -295,3 +295,14 @@ taps, fill and decap; area is standard-cell area.
      - 7,702
      - 48,686
      - ``14_closure.rst``
+   * - 26
+     - ecbb974
+     - release: GDS and whole sign-off from an empty build folder, then ``--release``, hand-off views and their check, hold report; SIGNOFF PASS twice
+     - +100.1 sign-off
+     - 0
+     - +2.7 sign-off
+     - 0
+     - 0
+     - 7,702
+     - 48,686
+     - ``16_release.rst``

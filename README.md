@@ -10,10 +10,10 @@ core clock, 13 SRAM macros and full scan.
 
 ![Routed layout](doc/images/midleton_me_routed.png)
 
-The block is **signed off**: run 24 at commit eef852a, from a clean clone
-with an empty build folder, passed every check of `make signoff` except
-`record`, whose figures had moved with the last RTL change, and run 25 on the
-same build ended SIGNOFF PASS and recorded them. Every own script of
+Release 1.0 of the block is **signed off** at commit ecbb974 (tag `v1.0`).
+The release run (run 26), from a clean clone of that commit with an empty
+build folder, ended SIGNOFF PASS under `make signoff` and again under
+`signoff run signoff/midleton_me.toml --release`, and every own script of
 `make signoff` passed. `signoff/pending` is empty. The outline is frozen at
 `LANES` = 34 (see `doc/specification.rst`). The hand-off views come from the
 same build by `make handoff` (see `doc/integration.rst`).
@@ -21,40 +21,51 @@ same build by `make handoff` (see `doc/integration.rst`).
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst`, at the commit given.
+"Release" is run 26 at ecbb974 (`runs/16_release.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.937 ns, 3% uncertainty, 5% OCV | setup slack +100.1 ps (sign-off, extracted) | run 25, eef852a |
-| Hold, fast corner | 8 ps uncertainty | hold slack +2.7 ps (shift mode, `fabric_rst_n` into its synchronizer); +9.1 ps in functional mode | run 25, eef852a |
-| Port budgets | as the specification gives, scan ports 40% in functional mode | met in both modes at every corner | run 25, eef852a |
-| Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | run 25, eef852a |
+| Core clock, slow corner | 0.937 ns, 3% uncertainty, 5% OCV | setup slack +100.1 ps (sign-off, extracted) | release |
+| Hold, fast corner | 8 ps uncertainty | hold slack +2.7 ps (shift mode, `fabric_rst_n` into its synchronizer); +9.1 ps in functional mode | release |
+| Port budgets | as the specification gives, scan ports 40% in functional mode | met in both modes at every corner | release |
+| Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | release |
 | Timing at placement | within 5% of the period | worst slack -3.5 ps (ideal clocks) | run 12, 9ad08ee |
 | Left-neighbour loop | at most 16 cycles | 13 cycles (`STATUS.LOOP_MAX`) | bench, fab7b4e |
-| Placed instances | about 48,000 | 48,686 at `LANES` = 34, 3,367 of them hold buffers | run 25, eef852a |
-| Die area | at most 53,789 um2 | 53,788.9 um2 (283.043 x 190.038 um) | run 25, eef852a |
-| Cell list | no off-list instance | 0 of 48,686 | run 25, eef852a |
-| SLVT share | at most 32% | 5.32% | run 25, eef852a |
-| Starting utilization | 46% in a 3:2 core | 47.4% at the floorplan, core 278.96 x 185.76 um (1.502:1), frozen | run 25, eef852a |
-| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check and sign-off | run 25, eef852a |
-| Static IR drop | 2.5% per rail at the bump feeds | 1.98% VDD, 1.19% VSS | run 25, eef852a |
-| Power | recorded | 87.3 mW at TT, 65.3 mW of it in the SRAMs | run 25, eef852a |
-| DRC and LVS | clean | 0 DRC violations in the sampled windows, LVS clean | run 25, eef852a |
-| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 95% (control) on the default draw; other draws 100% and 95% (seed 1), 86.7% and 90% (seed 2), 86.7% and 80% (seed 3) | run 25, eef852a; runs 16 to 18 |
+| Placed instances | about 48,000 | 48,686 at `LANES` = 34, 3,367 of them hold buffers | release |
+| Die area | at most 53,789 um2 | 53,788.9 um2 (283.043 x 190.038 um) | release |
+| Cell list | no off-list instance | 0 of 48,686 | release |
+| SLVT share | at most 32% | 5.32% | release |
+| Starting utilization | 46% in a 3:2 core | 47.4% at the floorplan, core 278.96 x 185.76 um (1.502:1), frozen | release |
+| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check and sign-off | release |
+| Static IR drop | 2.5% per rail at the bump feeds | 1.98% VDD, 1.19% VSS | release |
+| Power | recorded | 87.3 mW at TT, 65.3 mW of it in the SRAMs | release |
+| DRC and LVS | clean | 0 DRC violations in the sampled windows, LVS clean | release |
+| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 95% (control) on the default draw; other draws 100% and 95% (seed 1), 86.7% and 90% (seed 2), 86.7% and 80% (seed 3) | release; runs 16 to 18 |
 
-## Margins and open items
+## Release 1.0
+
+Signed off at ecbb974 by run 26 (`runs/16_release.rst`): every sign-off
+check in both modes at the slow, typical and fast corners, with the release
+bars, and the project's own scripts (x-check, scan shift of all 16 chains,
+floorplan, instance count, cell list, Vt share). The hand-off views of the
+same build were read back against flat timing within 1.1 ps at every judged
+port (`runs/15_timing_views.rst`). Left open or estimated:
 
 - DRC runs the deck on 116 of the die's 580 windows of 10 um. Two further
-  draws of other windows were also clean (`runs/09_rebuild.rst`), but about
-  half the die has not been checked by the deck.
+  draws of other windows were clean on an earlier layout
+  (`runs/09_rebuild.rst`), and were not repeated on this one, so most of the
+  die has not been checked by the deck in this layout.
 - 36,102 markers fall in 16 rules that stock blocks break too, which the
   sign-off command reports without judging them.
 - The SRAMs have a typical view only, used at every corner with twice the
   cell derate. Timing and power figures through them are estimates.
 - Mutants that no test catches stay listed with their reasons in
-  `runs/10_mutant_draws.rst`. They are latencies that the specification leaves
+  `runs/10_mutant_draws.rst`: one in the default draw (a field-store lookup
+  stuck at 1, which makes a record leave a cycle earlier), more in other
+  draws. They are latencies that the specification leaves
   free, reset values that are overwritten before use, and polarities that an
-  edge detector cancels. The reasons rest on reading the RTL and none is
-  proved.
+  edge detector cancels. The reasons rest on reading the RTL, with trace
+  comparisons for some, and none is proved.
 - Margins: hold +2.7 ps at FF at the reset ports in shift mode and
   +9.1 ps inside the block in functional mode. A chip-level flat run may
   read hold inside the block 4 to 6 ps worse. Static IR drop leaves
@@ -62,3 +73,50 @@ Figures come from the runs named in `runs/README.rst`, at the commit given.
 - Hold repair leaves 3,367 hold buffers, against about 1,500 planned.
   Their classes and what a fix would gain are in `runs/12_hold_buffers.rst`.
 
+## Using the repository
+
+The tools that the project needs are installed on the build machine:
+synthesis, place and route, simulation and equivalence (see `tools/README.rst`
+for which tool runs each step), OpenROAD and its flow scripts, Yosys,
+Verilator, KLayout, Python 3 and the `signoff` command, which is the
+project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`,
+synthesis and the flow through global placement, the scan shift simulation,
+equivalence of the placed netlist with the RTL, `signoff run --early` on the
+placed DEF, and the own checks of floorplan, instance count, cell list and
+SLVT share with their failing demos.
+
+Other targets:
+
+| Target | Does |
+|---|---|
+| `make synth` | synthesis with the approved cell list |
+| `make place`, `make final` | the layout through placement, or to GDS |
+| `make handoff` | routed database, GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC of both modes, cell-list and Vt reports in `build/handoff` |
+| `make view-check` | read each timing view back as one cell and compare its ports with flat timing |
+| `make hold-report` | class the hold buffers of the routed layout by endpoint and start |
+| `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
+| `make scan-shift SCAN_NETLIST=...` | shift every chain of a stitched netlist |
+| `make check-floorplan`, `check-count`, `check-cells`, `check-vt` | own checks |
+| `make hold-report` | hold buffers of the final layout by endpoint, start and mode, with the buffers each class still needs (`runs/12_hold_buffers.rst`) |
+| `signoff run signoff/midleton_me.toml` | the whole sign-off |
+
+## Layout of the repository
+
+| Folder | Holds |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | SystemVerilog, one module a file, top `midleton_me` |
+| `model/` | bit-exact reference model and its tests |
+| `tb/`, `tests/cases/` | testbench and its generated cases |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | floorplan, pins, power grid, scan, clock tree and routing hooks |
+| `scripts/` | cell list, own checks and the scan shift bench |
+| `signoff/` | sign-off configuration and locked limits |
+| `tools/` | tool commands, synthesis script, versions |
+| `runs/` | run table and records |
