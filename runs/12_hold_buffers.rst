@@ -394,6 +394,82 @@ where two removed chains shared a path. That is the case that the share rule
 above covers. ``remove_buffers`` left two of the 157 chains in place, with
 its warning that they are port buffers or constrained.
 
+Release layout
+--------------
+
+Run 26 (release 1.0, commit ecbb974) ran ``make -j4 hold-report`` on its own
+routed layout after ``make handoff``. It found 3,367 hold buffers in 2,818
+chains, as the flow reports, with the same 10 ps margin. The plane writer
+change and the new scan-port budgets moved the layout, so every figure
+differs from run 15's. Slack is in ps in the flow's view at FF, "needed" is
+the estimate at the flow's margin and at 0 ps in the two modes::
+
+    class        chains  buffers  endpoints  FF worst  FF median  SS worst  SS median
+    input_port      538      901        438       3.0       37.3      25.1      100.0
+    same_domain     335      387        334      22.3       31.8      65.9      127.5
+    crossing        212      263        212      17.9       38.6      59.1      107.8
+    scan_path      1733     1816       1733      13.4       24.1      32.8       73.9
+    all            2818     3367       2717       3.0       27.1      25.1       81.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Present
+     - At 10 ps, flow view
+     - At 0 ps, func/shift
+   * - scan ``SI``
+     - 1,846
+     - 1,251
+     - 36
+   * - SRAM data and control
+     - 214
+     - 66
+     - 4
+   * - synchronizer first stages
+     - 19
+     - 6
+     - 3
+   * - other functional ``D``
+     - 1,287
+     - 635
+     - 468
+   * - ``scan_en`` tree
+     - 1
+     - 0
+     - 0
+   * - all
+     - 3,367
+     - 1,958
+     - 511
+
+No chain ends at an output port or at a clock-gate enable, and none starts at
+an SRAM output. By start, 866 of the 901 buffers after input ports end on
+functional ``D`` pins (which ports they serve was not counted on this
+layout), and the 263 after
+crossings end on functional ``D`` pins (248) and synchronizers (15).
+
+The causes are those above, with these gains on the release layout, again
+estimates from the bare slacks:
+
+- Chain order against the clock tree: 1,816 buffers on scan hops, 1,232
+  needed at the margin, and the capture clock later than the launch by a
+  median of 13.5 ps after the reconvergence credit (over 10 ps on 1,576 of
+  1,733 hops). Ordering the chains along the tree would save up to about
+  1,200.
+- Crossings: 263 buffers, 30 needed at the margin, so about 230 could go.
+- SRAM inputs: 214 buffers, 66 needed at the margin, so about 150 could go.
+  The SRAM clock leads the driving registers by a median 9.6 ps at FF after
+  the credit, which helps hold.
+- Margin: 1,958 buffers are needed at 10 ps and 511 at 0 ps, so the margin
+  accounts for about 1,450. Sign-off's worst hold slack is +2.7 ps (a reset
+  port in shift mode) and +9.1 ps in functional mode, so a smaller margin
+  would need the paths near those figures looked at first.
+- 1,409 buffers (3,367 less 1,958) are not needed even at the margin, and
+  the cause is open as before.
+
+None of these fixes was made for release 1.0.
+
 Checks seen to fail
 -------------------
 
@@ -422,5 +498,6 @@ Open and not checked
   worst paths. Endpoints that a chain serves but that do not limit it are
   listed in the session tables only.
 - The cause of the 2,090 buffers that are not needed is open, as above.
-- The figures come from run 15's layout. The next layout will change them,
-  and they must be taken again from the same target.
+- The classes and causes above were worked out on run 15's layout. On the
+  release layout only the report's tables were read, and the per-hop and
+  per-chain reading of the causes was not repeated.
