@@ -89,7 +89,7 @@ It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,m
 synthesis and the flow through global placement, the scan shift simulation,
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
 placed DEF, and the own checks of floorplan, instance count, cell list and
-SLVT share with their failing demos.
+SLVT share with their failing demos, and the hold report's failing demo.
 
 Other targets:
 
