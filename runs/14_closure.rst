@@ -90,7 +90,7 @@ Hold at the fast corner
 Run 24's worst hold path is the shift-mode path from ``fabric_rst_n`` into the
 first stage of the fabric reset synchronizer, +2.7 ps at FF. In functional
 mode the raw resets have a hold exception, and the worst path is a scan hop
-in ``u_core.u_ref_buffer`` at +9.1 ps. In shift mode the tester drives the
+into ``u_luma_fifo.g_entry[4].word[11]`` at +9.1 ps. In shift mode the tester drives the
 resets against the in-phase clocks, with a minimum input delay of 0 counted
 from a reference register whose clock arrives 22 ps before the synchronizer's.
 The flow repairs hold with a 10 ps margin on its own extraction, and one hold

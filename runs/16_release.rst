@@ -74,7 +74,7 @@ differs.
    * - setup slack, SS, functional
      - +100.1 ps
    * - hold slack, FF, functional
-     - +9.1 ps (scan hop in ``u_core.u_ref_buffer``)
+     - +9.1 ps (scan hop into ``u_luma_fifo.g_entry[4].word[11]``)
    * - hold slack, FF, shift
      - +2.7 ps (``fabric_rst_n`` into its synchronizer)
    * - clock skew, port skew
