@@ -4,10 +4,10 @@ Integration notes
 Midleton-ME is delivered as one hard block, ``midleton_me``, on a die of
 283.043 x 190.038 um. ``make handoff`` writes its views from the final layout
 into ``build/handoff``, and ``make view-check`` reads the timing views back
-against flat timing of that layout. The figures below are those of run 15's
-layout and of the view check in the run record *Hand-off timing views against
-flat timing*. The release layout gets both runs again. These notes cover what
-each view stands for and what the chip level must add around the block.
+against flat timing of that layout. The figures below are those of the
+release layout, run 26 at commit ecbb974, and of its view check (run record
+*Release 1.0*), unless a figure names another run. These notes cover what each
+view stands for and what the chip level must add around the block.
 
 Hand-off views
 --------------
@@ -61,28 +61,29 @@ Hand-off views
    * - cell list, Vt report
      - ``approved_cells.txt``, ``cell_list_report.txt``, ``vt_report.txt``
      - the approved list and the checks of the final DEF against it
-     - 0 of 50,197 instances off the list, 1.93% SLVT
+     - 0 of 48,686 instances off the list, 5.32% SLVT
      -
 
 The SRAMs have a typical Liberty view only, which every corner uses with
 twice the cell derate (0.90 early, 1.10 late). Every figure that rests on a
 path through an SRAM is therefore an estimate, in the models and in flat
 timing alike. No port's worst path in the view check starts or ends at an
-SRAM, but the minimum periods on the clock pins of the models (908.4 ps for
+SRAM, but the minimum periods on the clock pins of the models (843.8 ps for
 ``core_clk`` at SS) include such paths.
 
 Using the timing models
 -----------------------
 
 Each model was written in a session with one corner loaded, and read back
-within 1 ps of flat timing of the block at every judged port. Its use at the
-chip level needs the following.
+within 1.11 ps of flat timing of the block at every judged port. Its use at
+the chip level needs the following.
 
 - **Derates.** The setup and hold arcs of the inputs already hold the block's
   derates (0.95 early and 1.05 late on cells and wires). The clock-to-output
   arcs hold none. Apply those derates to the block's instance, as a global
   ``set_timing_derate`` does, or the outputs read 20 to 38 ps optimistic at
-  SS.
+  SS. That figure was measured on run 15's layout and not again on the
+  release layout.
 - **Drivers and loads.** The inputs are modelled with an ideal driver, so the
   chip level adds its own drivers once. The block was signed off with a
   ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output.
@@ -99,23 +100,23 @@ chip level needs the following.
        - SS, early to late
        - FF, early to late
      * - ``core_clk``
-       - ``u_core.u_ref_path.u_aligner.g_stage[6].g_row.value[53]``
-       - 203.0 to 238.9 ps
-       - 125.8 to 147.1 ps
+       - ``u_core.u_search.g_lane[0].u_lane.key[0]``
+       - 209.2 to 243.0 ps
+       - 124.9 to 144.2 ps
      * - ``vid_clk``
-       - ``u_luma_fifo.g_entry[2].word[103]``
-       - 195.4 to 231.1 ps
-       - 124.1 to 145.6 ps
+       - ``u_luma_fifo.g_entry[2].word[110]``
+       - 194.9 to 229.0 ps
+       - 122.2 to 142.4 ps
      * - ``fabric_clk``
-       - ``u_settings.set_held[34]``
-       - 211.9 to 248.0 ps
-       - 131.4 to 152.9 ps
+       - ``u_regs.penalty_lo[0]``
+       - 215.7 to 252.5 ps
+       - 132.4 to 153.4 ps
 
-  Sign-off picks its own reference registers, and its report for run 15
-  gives 233.7, 224.1 and 241.1 ps for them at SS.
+  Sign-off picks its own reference registers, and its report for run 26
+  gives 230.5, 224.9 and 244.8 ps for them at SS.
 - **Output slack.** The router's flat timing credits the clock path that the
-  launching register shares with the reference register, up to 14 ps on the
-  core outputs and 23 ps on the fabric outputs at SS (8 and 13 at FF).
+  launching register shares with the reference register, up to 19 ps on the
+  core outputs and 32 ps on the fabric outputs at SS (11 and 21 at FF).
   OpenROAD's timer, which sign-off uses, gives no such credit at the ports,
   and neither can the models, so their output slack equals its.
 - **Exceptions.** The models leave out the exceptions that end on inner cells.
@@ -186,27 +187,28 @@ With these budgets the models read, at the worst port (resets aside):
      - Output setup
      - Output hold
    * - functional, SS
-     - +60.0 ps (``cur_rd_valid``)
-     - +14.3 ps (``vec_in_data[9]``)
-     - +111.2 ps (``plane_wr_data[93]``)
-     - +85.4 ps (``vec_out_data[62]``)
+     - +141.3 ps (``ref_rd_valid``)
+     - +27.1 ps (``ahb_hwdata[27]``)
+     - +134.1 ps (``plane_wr_valid``)
+     - +77.5 ps (``scan_out[9]``)
    * - functional, FF
-     - +248.8 ps (``vec_out_ready``)
-     - +1.7 ps (``ahb_hwdata[0]``)
-     - +251.0 ps (``vec_out_valid``)
-     - +36.8 ps (``vec_out_data[62]``)
+     - +275.4 ps (``vec_out_ready``)
+     - +3.0 ps (``ahb_hwdata[27]``)
+     - +260.3 ps (``plane_wr_valid``)
+     - +33.8 ps (``scan_out[9]``)
 
 Hold margin
 -----------
 
-Inside the block the worst hold slack at sign-off was +6.0 ps at FF (run 15).
-Flat timing of a chip with the block's netlist and SPEF may read hold inside
-the block 4 to 6 ps worse than the block alone, so the chip level must run
-flat hold at FF and expect 0 to 2 ps there. At the ports, the FF
-model gives ``ahb_hwdata[0]`` only +1.7 ps of hold with an ideal driver, so
-the chip's earliest arrival there, its driver included, may come at most
-1.7 ps before the reference arrival. With the sign-off driver the same port
-had +7.9 ps.
+Inside the block the worst hold slack at sign-off was +9.1 ps at FF in
+functional mode (run 26). Flat timing of a chip with the block's netlist and
+SPEF may read hold inside the block 4 to 6 ps worse than the block alone, so
+the chip level must run flat hold at FF and expect 3 to 5 ps there. In shift
+mode the worst hold slack was +2.7 ps at FF, on ``fabric_rst_n`` into its
+synchronizer. At the ports, the FF model gives ``ahb_hwdata[27]`` only
++3.0 ps of hold with an ideal driver, so the chip's earliest arrival there,
+its driver included, may come at most 3.0 ps before the reference arrival.
+With the sign-off driver the same port had +9.6 ps.
 
 Clocks and resets
 -----------------
@@ -220,8 +222,8 @@ Clocks and resets
   period may be missed and then resets nothing.
 - The raw resets are asynchronous. The block's constraints give each one core
   period (937 ps) from its port to the first synchronizer stage and no hold
-  check, and the block uses 456 ps of it on ``core_rst_n``, 401 ps on
-  ``vid_rst_n`` and 344 ps on ``fabric_rst_n`` at SS. The models time the
+  check, and the block uses 352 ps of it on ``core_rst_n``, 382 ps on
+  ``vid_rst_n`` and 345 ps on ``fabric_rst_n`` at SS. The models time the
   resets against their clocks instead, with setup and hold arcs. The chip
   level should set these false, as the block's constraints do for hold.
 - In shift mode the tester drives the three clocks in phase at 100 MHz.
@@ -231,10 +233,10 @@ Power
 
 Static IR drop has one budget of 2.5% of the supply on each rail, from the
 chip's supply to every cell. Sign-off measures the block's part from ideal
-supplies at its bump pads: 1.98% on VDD and 1.34% on VSS in run 15. The
-chip level therefore has 0.52% on VDD and 1.16% on VSS (3.6 and 8.1 mV at
+supplies at its bump pads: 1.98% on VDD and 1.19% on VSS in run 26. The
+chip level therefore has 0.52% on VDD and 1.31% on VSS (3.6 and 9.2 mV at
 0.7 V) for the package, the bumps and everything above the block's M9. The
-block drew 87.5 mW at sign-off, 65.3 mW of it in the 13 SRAMs.
+block drew 87.3 mW at TT at sign-off, 65.3 mW of it in the 13 SRAMs.
 
 The block's grid ends in M9 straps 2 um wide at a 10.8 um pitch, north to
 south, over M8 straps east to west. Its drop assumes this bump plan, in the
