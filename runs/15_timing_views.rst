@@ -355,3 +355,103 @@ Open
   at SS. Sign-off picked other registers, and its report gives 233.7, 224.1
   and 241.1 ps for them. The two choices were not compared in one timer.
 - The abstract LEF, GDS and netlist were copied, not checked.
+
+Release layout
+--------------
+
+The release run, run 26 at commit ecbb974 (*Release 1.0*), ran ``make
+handoff`` and ``make view-check`` on its own layout, with the scripts of that
+commit. All three views pass::
+
+    VIEW CHECK PASS func_slow: 0 faults, 684 ports, 3 not judged
+    VIEW CHECK PASS func_fast: 0 faults, 684 ports, 3 not judged
+    VIEW CHECK PASS shift_slow: 0 faults, 684 ports, 0 not judged
+
+The largest difference in each group, view minus flat in ps, is the larger of
+the setup and hold columns of each view's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Dir
+     - func slow
+     - func fast
+     - shift slow
+   * - plane reads
+     - in
+     - -0.01
+     - +0.01
+     - +0.01
+   * - plane reads
+     - out
+     - -0.51
+     - +0.41
+     - -0.51
+   * - plane write
+     - in
+     - -0.00
+     - -0.00
+     - -0.00
+   * - plane write
+     - out
+     - -0.65
+     - -0.35
+     - -0.65
+   * - vectors in
+     - in
+     - +0.01
+     - -0.01
+     - -0.01
+   * - vectors in
+     - out
+     - -0.26
+     - +0.32
+     - -0.26
+   * - vectors out
+     - in
+     - +0.00
+     - -0.00
+     - +0.00
+   * - vectors out
+     - out
+     - +0.51
+     - -0.28
+     - +0.51
+   * - luma
+     - in
+     - -0.01
+     - -0.01
+     - -0.01
+   * - AHB-Lite
+     - in
+     - -0.24
+     - -0.13
+     - -0.24
+   * - AHB-Lite
+     - out
+     - +1.11
+     - +0.60
+     - +1.11
+   * - scan data
+     - in
+     - -0.01
+     - -0.01
+     - +0.01
+   * - scan data
+     - out
+     - +0.53
+     - +0.49
+     - +0.53
+   * - resets
+     - in
+     - not judged
+     - not judged
+     - +0.01
+
+The largest is +1.11 ps, the latest arrival of ``ahb_hrdata[11]`` at SS in
+both modes. The reconvergence credit of the flat outputs is larger on this
+layout: 19.00 ps (slow) and 10.53 ps (fast) on the core outputs and 32.03 and
+20.76 ps on the AHB-Lite outputs. The reference registers changed
+with the layout, to ``u_core.u_search.g_lane[0].u_lane.key[0]``,
+``u_luma_fifo.g_entry[2].word[110]`` and ``u_regs.penalty_lo[0]``.
