@@ -121,9 +121,13 @@ raw resets, which carry the hold exception.
 Open and estimated
 ------------------
 
-- DRC ran on the default draw of 116 of 580 windows. The two other draws of
-  *Rebuild on a new machine and more DRC draws* were made on run 15's layout,
-  not this one.
+- DRC ran on the default draw of 116 of 580 windows. After the release run,
+  two more draws on the same build (run 27, ``--only drc --seed 1`` and
+  ``--seed 2``, 3 cores each, about 35 minutes each) found no violation either,
+  with 37,713 and 38,876 markers in stock-block rules not judged. The report
+  does not say which windows a draw took, so the overlap between the three
+  draws is not known. Drawn at random, three fifths of the die would cover
+  about half of it.
 - The 36,102 markers in stock-block rules are reported, not judged.
 - The SRAM views are typical only, so the timing and power figures through
   the SRAMs are estimates.

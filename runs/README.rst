@@ -306,3 +306,14 @@ taps, fill and decap; area is standard-cell area.
      - 7,702
      - 48,686
      - ``16_release.rst``
+   * - 27
+     - ecbb974
+     - DRC draws ``--seed 1`` and ``--seed 2`` on run 26's build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 sign-off
+     - n/a
+     - n/a
+     - ``16_release.rst``

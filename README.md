@@ -52,9 +52,9 @@ same build were read back against flat timing within 1.1 ps at every judged
 port (`runs/15_timing_views.rst`). Left open or estimated:
 
 - DRC runs the deck on 116 of the die's 580 windows of 10 um. Two further
-  draws of other windows were clean on an earlier layout
-  (`runs/09_rebuild.rst`), and were not repeated on this one, so most of the
-  die has not been checked by the deck in this layout.
+  draws on the release build were also clean (run 27), but which windows the
+  draws took is not reported, so about half the die may not have been
+  checked by the deck.
 - 36,102 markers fall in 16 rules that stock blocks break too, which the
   sign-off command reports without judging them.
 - The SRAMs have a typical view only, used at every corner with twice the
