@@ -751,6 +751,64 @@ within 12 ``fabric_clk`` cycles (30 ns) of the end of its data phase, as long
 as the core is out of reset. A set that arrives in the cycle a pass starts
 applies from the next pass.
 
+The fabric side holds a set unchanged from the edge at which it starts until
+the core has acknowledged it, and a fabric reset does not change it. The core
+copy is therefore always a set that the fabric side held whole, and never a
+mix of two sets or of a set and cleared bits. Every written ``FRAME_SIZE`` is
+clamped to at least 1 x 1 and the reset values are 320 x 200, so no pass
+starts on a zero width or height.
+
+A fabric reset stops the handshake where it stands. A set that has started by
+edge 2 after the fall of ``fabric_rst_n`` reaches the core whole, because the
+request stays high for at least one ``fabric_clk`` cycle, which the core's
+synchronizer always samples. No set starts from edge 3 until the reset ends.
+The first set after the reset carries the reset values and starts at the
+first edge after the logic leaves reset, and writes accepted after that
+follow it. The outcome at each point of a set's window is given below, for a
+set that starts at edge ``s``, with the handshake idle before it, and for any
+length of reset that the port allows (30 ns or more in the logic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fabric reset
+     - Core copy
+     - ``STATUS``
+   * - Edge 2 after the fall comes before edge ``s`` (the write or the pending
+       set is cut off)
+     - The previous copy stays until the reset values arrive, about 5 ns after
+       the logic leaves reset.
+     - 0 from edge 2 until the first copy after the reset, which shows
+       ``CONFIGURED`` and the core's state. The same holds in every row.
+   * - Edge 2 is edge ``s`` or comes after it, before the core takes the set
+       (edges ``s`` to ``s + 1``)
+     - The set is taken whole about 3 ``core_clk`` cycles after edge ``s``,
+       even though the request has fallen at edge 3. The core may start a pass
+       on it if ``ENABLE`` is set in it. The reset values follow, and that pass
+       ends on its own settings.
+     - As above.
+   * - Edge 2 comes after the core has taken the set, while the acknowledge
+       returns (edges ``s + 2`` to about ``s + 8``)
+     - The core already holds the set. The acknowledge returns to 0 on the
+       core side within three ``core_clk`` cycles of edge 3, so the handshake
+       is idle on both sides long before the reset ends. The reset values
+       follow.
+     - As above.
+   * - With a core reset
+     - The core copy is cleared in the core reset and the core starts no pass
+       until a set arrives after it. A set that is held when the core leaves
+       reset is taken whole. Once both domains are out of reset the core gets
+       the reset values, and one more set because the fabric side saw the core
+       reset.
+     - ``CONFIGURED`` is 0 from the first copy after the core reset until a
+       set arrives.
+   * - With a write in the first transfer accepted after the reset
+     - Transfers addressed up to edge 2 after the rise of ``fabric_rst_n`` get
+       the ERROR response. The first accepted write waits for the set of reset
+       values, so the core copy holds the reset values and then the written
+       set, within 12 ``fabric_clk`` cycles of the write.
+     - As above.
+
 Resets of one domain
 --------------------
 
@@ -866,11 +924,10 @@ below. Where the order is free, the table says so.
      - The transfer gets the ERROR response of Resets of one domain and has no
        effect.
    * - A fabric reset and a settings set on its way
-     - The fabric side clears the set in reset, so the core may take it
-       cleared, with ``ENABLE`` clear. A set taken at the edge at which it is
-       cleared can mix cleared and written bits. The reset values follow once
-       the fabric side leaves reset, and the running pass keeps its own
-       settings in every case.
+     - The set is held whole through the reset. A set that started by edge 2
+       reaches the core, one that had not started is dropped, and the reset
+       values follow in both cases (see Settings transfer). The running pass
+       keeps its own settings.
    * - A core reset and a settings set on its way
      - The core takes the set when it leaves reset, and the fabric side then
        sends one more, so the core ends with the current registers.

@@ -284,7 +284,11 @@ still writes. After the reset the read side finds the FIFO empty.
 Every register bank with an enable is clock-gated through the wrapper
 ``mme_clock_gate`` (an ASAP7 ``ICG`` cell, test enable on ``scan_en``), and
 every gate's enable includes its domain's synchronized reset so that reset
-reaches the gated registers.
+reaches the gated registers. The one exception is the fabric side's held
+settings set, whose gate is closed in a fabric reset. The set must stay
+unchanged from its request until the core's acknowledge, and the core may
+still be capturing it when the fabric reset arrives. The held set therefore
+keeps its value through the reset and is loaded only when the next set starts.
 
 Scan uses muxed-D flip-flops (``SDFH``, output ``QN``), 16 chains (14 core,
 one video, one fabric). No chain crosses a domain or ends on a synchronizer's
