@@ -300,6 +300,22 @@ def case_reach(lanes):
     return settings, [Pass(False, current, reference, zero_field(width, height))]
 
 
+def case_tiny(lanes):
+    # Two blocks side by side moving (-3, 2), so that a pass takes well under
+    # a microsecond. The fabric reset sweep starts one pass at every point of
+    # a settings set's window.
+    width, height = 2, 1
+    rng = random.Random(201)
+    first = texture(rng, width, height)
+    second = displace(first, lambda x, y: (-3, 2), rng)
+    previous = vector_field(width, height, lambda bx, by: (-3, 2) if bx else (6, -1))
+    settings = model.Settings(width, height, lanes, [5, 2, 7, 1, 3, 8, 4, 6], 9, 0x2C17)
+    first = model.Frame.from_pixels(width, height, first)
+    second = model.Frame.from_pixels(width, height, second)
+    return settings, [Pass(False, first, second, previous),
+                      Pass(True, second, first)]
+
+
 def luma_stream():
     """Three frames of 100, 150 and 128 pixels a line. A sof arrives after
     30 pixels of an unfinished line, whose partial word is dropped."""
@@ -336,6 +352,7 @@ CASES = {
     "broad": case_broad,
     "small": case_small,
     "reach": case_reach,
+    "tiny": case_tiny,
 }
 
 

@@ -1923,6 +1923,7 @@ module midleton_me_tb;
     test_short_fabric_reset();
     access_into_reset(0, "read");
     access_into_reset(1, "write");
+    test_settings_reset();
   endtask
 
   // SHORT FABRIC RESET
@@ -1989,6 +1990,350 @@ module midleton_me_tb;
     fabric_rst_n = 1;
     fabric_cycles(4);
     expect_reg(SEED, 32'hFFFF_FFFF, SEED_RESET, {what, " addressed just before a fabric reset: SEED"});
+  endtask
+
+  // SETTINGS SET IN A FABRIC RESET
+  // The write is addressed after edge base + 4, so its data phase ends at
+  // base + 6 and its set starts at base + 7, edge s. The port falls after
+  // edge base + 5 + offset, which puts edge 2 at s + offset. Each case waits
+  // for a base edge that gives the core edge after s a chosen phase.
+  // Every bus access of a case goes through a few calls of ahb_run, because
+  // the simulator copies a task into each place that calls it.
+  localparam int SWEEP_WRITE_EDGE = 4;
+  localparam int SWEEP_IDLE = 0;            // ENABLE clear in the core copy, the write sets it
+  localparam int SWEEP_RUNNING = 1;         // a pass held by vec_out, the write changes FRAME_SIZE
+  localparam int SWEEP_CORE = 2;            // as idle, with a core reset before edge s
+  localparam int SWEEP_AFTER = 3;           // the first transfer accepted after the reset is a write
+  localparam int SWEEP_CASES = 38;
+  localparam logic [31:0] SWEEP_OTHER_SIZE = 32'h0003_0004;
+
+  int sweep_cases = 0;
+  int sweep_passes = 0;                     // passes that the sweep expects to have run
+  real sweep_phase;
+
+  function automatic real core_phase_after(realtime edge_time);
+    int period_ps;
+    int offset_ps;
+    period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    offset_ps = $rtoi((edge_time - last_core_edge) * 1000.0 + 0.5) % period_ps;
+    return (period_ps - offset_ps) / 1000.0;
+  endfunction
+
+  task automatic wait_sweep_base(real target);
+    real distance;
+    do begin
+      @(posedge fabric_clk);
+      sweep_phase = core_phase_after($realtime + (SWEEP_WRITE_EDGE + 3) * fabric_period);
+      distance = sweep_phase > target ? sweep_phase - target : target - sweep_phase;
+    end while (distance > 0.04);
+  endtask
+
+  task automatic wait_pass_done(int count, int limit_cycles, output bit done);
+    longint limit;
+    limit = core_cycle + limit_cycles;
+    while (passes_done < count && core_cycle < limit) @(posedge core_clk);
+    done = passes_done >= count;
+  endtask
+
+  // exact words and records of one pass of the loaded case
+  function automatic void check_pass_size(int cur_before, int ref_before, int vec_in_before, int records_before,
+                                          string what);
+    int cur;
+    int ref_words;
+    int vec_in;
+    int records;
+    cur = in_transfers[CUR] - cur_before;
+    ref_words = in_transfers[REF] - ref_before;
+    vec_in = in_transfers[VEC_IN] - vec_in_before;
+    records = records_total - records_before;
+    if (cur != plane_words || ref_words != plane_words || vec_in != blocks || records != blocks)
+      fail($sformatf("%s: %0d, %0d and %0d words taken and %0d records given, expected %0d, %0d, %0d and %0d",
+                     what, cur, ref_words, vec_in, records, plane_words, plane_words, blocks, blocks));
+  endfunction
+
+  function automatic void add_case_settings(bit enable);
+    transfer_add(1, FRAME_SIZE, case_frame_size);
+    transfer_add(1, PENALTY_LO, case_penalty_lo);
+    transfer_add(1, PENALTY_HI, case_penalty_hi);
+    transfer_add(1, OCCLUSION, case_occlusion);
+    transfer_add(1, SEED, case_seed);
+    transfer_add(1, CTRL, {31'h0, enable});
+  endfunction
+
+  function automatic void expect_all_okay(string what);
+    for (int i = 0; i < transfer_count; i++)
+      if (transfer_error[i]) fail($sformatf("%s: transfer %0d to %s refused", what, i, reg_name(transfer_addr[i])));
+  endfunction
+
+  // The reads run back to back from the end of the reset. Reads refused in
+  // reset come first, then 0 until the first copy, which shows CONFIGURED.
+  function automatic void check_status_poll(bit active, string what);
+    bit okay_seen;
+    bit copy_seen;
+    okay_seen = 0;
+    copy_seen = 0;
+    for (int i = 0; i < transfer_count; i++) begin
+      if (transfer_error[i]) begin
+        if (okay_seen) fail($sformatf("%s: STATUS read %0d refused after an OKAY read", what, i));
+      end else begin
+        okay_seen = 1;
+        if (transfer_rdata[i][7:3] !== 5'h0 || $isunknown(transfer_rdata[i])) begin
+          fail($sformatf("%s: STATUS read %0d gave %h", what, i, transfer_rdata[i]));
+        end else if (!copy_seen && transfer_rdata[i] !== 32'h0) begin
+          copy_seen = 1;
+          if (transfer_rdata[i][0] !== 1'b1)
+            fail($sformatf("%s: first STATUS copy after the reset %h, without CONFIGURED", what, transfer_rdata[i]));
+          if (active && transfer_rdata[i][1] !== 1'b1)
+            fail($sformatf("%s: first STATUS copy after the reset %h, without PASS_ACTIVE", what, transfer_rdata[i]));
+        end else if (copy_seen && transfer_rdata[i][0] !== 1'b1) begin
+          fail($sformatf("%s: STATUS read %0d gave %h after a copy with CONFIGURED", what, i, transfer_rdata[i]));
+        end
+      end
+    end
+    if (!copy_seen) fail($sformatf("%s: STATUS still 0 after %0d reads from the end of the reset", what, transfer_count));
+  endfunction
+
+  // every setting register, EVENTS and IRQ_ENABLE at reset, PASS_DONE aside
+  // unless a core reset came, and STATUS with only CONFIGURED of its flags
+  function automatic void check_reset_reads(bit core_reset, string what);
+    logic [31:0] expected [9];
+    logic [31:0] mask [9];
+    expected = '{32'h0, FRAME_SIZE_RESET, PENALTY_LO_RESET, PENALTY_HI_RESET, OCCLUSION_RESET, SEED_RESET, 32'h0,
+                 32'h0, 32'h1};
+    mask = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+             core_reset ? 32'hFFFF_FFFF : 32'hFFFF_FFFE, 32'hFFFF_FFFF, core_reset ? 32'hFFFF_FFFF : 32'h0000_0003};
+    for (int i = 0; i < transfer_count; i++) begin
+      if (transfer_error[i] || (transfer_rdata[i] & mask[i]) !== (expected[i] & mask[i]))
+        fail($sformatf("%s: %s reads %h, expected %h (mask %h)", what, reg_name(transfer_addr[i]), transfer_rdata[i],
+                       expected[i], mask[i]));
+    end
+  endfunction
+
+  task automatic settings_reset_case(int kind, int offset, int length, real target);
+    string what;
+    string extra;
+    bit running;
+    bit error_expected;
+    bit pass_expected;
+    bit done;
+    int write_edge;
+    int reset_edge;
+    int cur_before;
+    int ref_before;
+    int vec_in_before;
+    int records_before;
+    bit write_error [MAX_TRANSFERS];
+    int write_count;
+    longint limit;
+    realtime start_time;
+    realtime edge1_time;
+
+    case (kind)
+      SWEEP_RUNNING: extra = ", pass running";
+      SWEEP_CORE: extra = ", core reset";
+      SWEEP_AFTER: extra = ", writes from the rise";
+      default: extra = "";
+    endcase
+    what = $sformatf("settings reset case %0d (offset %0d, reset %0d cycles%s)", sweep_cases, offset, length, extra);
+    running = kind == SWEEP_RUNNING;
+    error_expected = offset <= -2;
+    pass_expected = offset >= 0 && (kind == SWEEP_IDLE) || kind == SWEEP_AFTER;
+    write_edge = kind == SWEEP_AFTER ? length + 1 : SWEEP_WRITE_EDGE;
+    reset_edge = kind == SWEEP_AFTER ? 1 : SWEEP_WRITE_EDGE + 1 + offset;
+    cur_before = in_transfers[CUR];
+    ref_before = in_transfers[REF];
+    vec_in_before = in_transfers[VEC_IN];
+    records_before = records_total;
+
+    // the case's settings, ENABLE set only under a running pass
+    vec_out_hold = running;
+    transfer_clear();
+    add_case_settings(running);
+    ahb_run();
+    expect_all_okay(what);
+    fabric_cycles(12);
+    if (kind != SWEEP_AFTER) add_pass(sweep_cases % 2);
+    if (running) begin
+      limit = core_cycle + 3000;
+      while ((in_transfers[CUR] - cur_before < plane_words || in_transfers[REF] - ref_before < plane_words ||
+              in_transfers[VEC_IN] - vec_in_before < blocks) && core_cycle < limit) @(posedge core_clk);
+      if (core_cycle >= limit) fail({what, ": the held pass did not take its inputs"});
+    end else if (kind != SWEEP_AFTER) begin
+      expect_no_intake(40, {what, ": ENABLE clear before the write"});
+    end
+    if (kind == SWEEP_CORE) begin
+      luma_pause = 1;
+      vid_cycles(2);
+      plane_cut_until(luma_frame_next() + 1);
+    end
+
+    // write and reset
+    transfer_clear();
+    if (kind == SWEEP_AFTER) begin
+      transfer_add(1, PENALTY_LO, case_penalty_lo);
+      add_case_settings(1);
+    end else if (running) begin
+      transfer_add(1, FRAME_SIZE, SWEEP_OTHER_SIZE);
+    end else begin
+      transfer_add(1, CTRL, 32'h1);
+    end
+    wait_sweep_base(target);
+    start_time = $realtime + (SWEEP_WRITE_EDGE + 3) * fabric_period;
+    fork
+      begin
+        fabric_cycles(write_edge);
+        #(fabric_in_delay);
+        ahb_run(1);
+        write_count = transfer_count;
+        for (int i = 0; i < transfer_count; i++) write_error[i] = transfer_error[i];
+      end
+      begin
+        fabric_cycles(reset_edge);
+        #(fabric_period * 0.3);
+        fabric_rst_n = 0;
+        @(posedge fabric_clk);
+        edge1_time = $realtime;
+        fabric_cycles(length - 1);
+        #(fabric_period * 0.3);
+        fabric_rst_n = 1;
+      end
+      if (kind == SWEEP_CORE) begin
+        fabric_cycles(SWEEP_WRITE_EDGE + 1);
+        pulse_core_reset();
+      end
+    join
+    for (int i = 0; i < write_count; i++) begin
+      if (write_error[i] != (kind == SWEEP_AFTER ? i == 0 : error_expected))
+        fail($sformatf("%s: write %0d got %s", what, i, write_error[i] ? "ERROR" : "OKAY"));
+    end
+    if (kind != SWEEP_AFTER && (edge1_time + fabric_period - start_time - offset * fabric_period > 0.01 ||
+                                edge1_time + fabric_period - start_time - offset * fabric_period < -0.01))
+      fail($sformatf("%s: edge 2 at %0t, set start at %0t", what, edge1_time + fabric_period, start_time));
+    transfer_clear();
+    for (int i = 0; i < 32; i++) transfer_add(0, STATUS, 0);
+    ahb_run();
+    check_status_poll(running, what);
+
+    // outcome of the set
+    if (kind == SWEEP_AFTER) begin
+      add_pass(sweep_cases % 2);
+    end
+    if (pass_expected || running) begin
+      vec_out_hold = 0;
+      wait_pass_done(sweep_passes + 1, 3000, done);
+      if (!done) begin
+        fail($sformatf("%s: no pass on the set that started at edge s, core edge %0.3f ns after it", what,
+                       sweep_phase));
+      end else begin
+        sweep_passes++;
+        check_pass_size(cur_before, ref_before, vec_in_before, records_before, what);
+      end
+    end else if (passes_done != sweep_passes) begin
+      fail($sformatf("%s: a pass ran on a set that the reset cut off", what));
+      sweep_passes = passes_done;
+    end
+    $display("%s: core edge %0.3f ns after edge s, write %s, %0d passes", what, sweep_phase,
+             write_error[write_count - 1] ? "ERROR" : "OKAY", passes_done);
+
+    // reset values, and a pass only once ENABLE is written
+    if (kind != SWEEP_AFTER) begin
+      if (out_entry >= out_count) add_pass(sweep_cases % 2);
+      expect_no_intake(400, {what, ": after the reset values"});
+      if (kind == SWEEP_CORE) begin
+        plane_resync = 1;
+        plane_resync_frame = luma_at_sof() ? luma_frame_next() : luma_frame_next() + 1;
+        plane_resync_time = $realtime;
+        luma_pause = 0;
+      end
+      transfer_clear();
+      transfer_add(0, CTRL, 0);
+      transfer_add(0, FRAME_SIZE, 0);
+      transfer_add(0, PENALTY_LO, 0);
+      transfer_add(0, PENALTY_HI, 0);
+      transfer_add(0, OCCLUSION, 0);
+      transfer_add(0, SEED, 0);
+      transfer_add(0, EVENTS, 0);
+      transfer_add(0, IRQ_ENABLE, 0);
+      transfer_add(0, STATUS, 0);
+      ahb_run();
+      check_reset_reads(kind == SWEEP_CORE, what);
+      cur_before = in_transfers[CUR];
+      ref_before = in_transfers[REF];
+      vec_in_before = in_transfers[VEC_IN];
+      records_before = records_total;
+      transfer_clear();
+      add_case_settings(1);
+      ahb_run();
+      expect_all_okay(what);
+      wait_pass_done(sweep_passes + 1, 4000, done);
+      if (!done) begin
+        fail($sformatf("%s: no pass after ENABLE was written", what));
+        finish_bench();
+      end
+      sweep_passes++;
+      check_pass_size(cur_before, ref_before, vec_in_before, records_before, {what, ", pass after the reset"});
+    end
+    sweep_cases++;
+  endtask
+
+  // Each offset runs with a one-cycle pulse and a long reset, with the core
+  // edge after edge s at phases spread over the core period. Offset 0 runs
+  // again with that edge early and late in the period.
+  task automatic test_settings_reset();
+    int kinds [SWEEP_CASES];
+    int offsets [SWEEP_CASES];
+    int lengths [SWEEP_CASES];
+    real targets [SWEEP_CASES];
+    int count;
+    int running_offsets [4] = '{-2, 0, 2, 6};
+    count = 0;
+    for (int offset = -3; offset <= 10; offset++) begin
+      for (int i = 0; i < 2; i++) begin
+        kinds[count] = SWEEP_IDLE;
+        offsets[count] = offset;
+        lengths[count] = i == 0 ? 1 : 40;
+        targets[count] = core_period * (0.1 + 0.8 * (((count * 5) % 8) + 0.5) / 8);
+        count++;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      kinds[count] = SWEEP_IDLE;
+      offsets[count] = 0;
+      lengths[count] = i % 2 == 0 ? 1 : 40;
+      targets[count] = core_period * (i < 2 ? 0.2 : 0.85);
+      count++;
+    end
+    for (int i = 0; i < 4; i++) begin
+      kinds[count] = SWEEP_RUNNING;
+      offsets[count] = running_offsets[i];
+      lengths[count] = i % 2 == 0 ? 1 : 40;
+      targets[count] = core_period * (0.2 + 0.2 * i);
+      count++;
+    end
+    kinds[count] = SWEEP_CORE;
+    offsets[count] = 0;
+    lengths[count] = 40;
+    targets[count] = core_period * 0.5;
+    count++;
+    kinds[count] = SWEEP_AFTER;
+    offsets[count] = 0;
+    lengths[count] = 40;
+    targets[count] = core_period * 0.5;
+    count++;
+
+    load_luma();
+    load_case("tiny");
+    check_id();
+    start_luma(20);
+    plane_stall_percent = 20;
+    set_stream_gaps(10, 3);
+    sweep_passes = passes_done;
+    for (int i = 0; i < count; i++) settings_reset_case(kinds[i], offsets[i], lengths[i], targets[i]);
+
+    // the core reset cut a frame, so frames must flow again before the drain
+    wait_plane_frames(plane_frames_complete + 2, 40000);
+    drain_luma();
+    $display("settings reset: %0d cases, %0d passes", sweep_cases, passes_done);
   endtask
 
   // video reset alone, mid frame and just before a sof pixel
