@@ -317,3 +317,14 @@ taps, fill and decap; area is standard-cell area.
      - n/a
      - n/a
      - ``16_release.rst``
+   * - 28
+     - 8b5de6d
+     - function checks, fabric reset across a settings set, ``fabric_reset`` fails on 1.0 and passes with the held set's gate closed in reset
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``17_settings_reset.rst``
