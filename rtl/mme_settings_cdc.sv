@@ -111,19 +111,18 @@ module mme_settings_cdc (
     end
   end
 
+  // The held set changes only when a set starts, and never in a fabric reset,
+  // because the core may still be capturing it. It needs no reset: nothing
+  // reads it before the first set after the reset loads it.
   mme_clock_gate u_set_held_gate (
     .clk         (fabric_clk),
-    .enable      (set_start | ~fabric_rst_n),
+    .enable      (set_start & fabric_rst_n),
     .test_enable (scan_en),
     .gated_clk   (set_held_clk)
   );
 
   always_ff @(posedge set_held_clk) begin
-    if (!fabric_rst_n) begin
-      set_held <= '0;
-    end else begin
-      set_held <= {set_enable, set_width, set_height, set_penalty, set_threshold, set_seed};
-    end
+    set_held <= {set_enable, set_width, set_height, set_penalty, set_threshold, set_seed};
   end
 
   mme_sync #(.WIDTH(1)) u_set_ack_sync (
