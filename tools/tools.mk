@@ -63,3 +63,7 @@ SIM_RTL = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps
 
 # Gate-level run of a netlist with the kit's cell models, paths and timing checks off: $(call SIM_GATE,FILE_LIST,TOP)
 SIM_GATE = $(POPPY) sim -nospecify --threads $(THREADS) -f $(1) --top $(2)
+
+# ECO POINTS
+# Pins whose logic differs between two syntheses: $(ECO_DIFF_CMD) GOLDEN CANDIDATE FOLDER OUT
+ECO_DIFF_CMD = $(PYTHON) tools/eco_points.py --libs $(SYNTH_LIBS) --clocks core_clk vid_clk fabric_clk --threads 4
