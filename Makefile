@@ -31,6 +31,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 include scripts/scan.mk
 
 .DEFAULT_GOAL := synth
@@ -144,7 +145,7 @@ xcheck-demo: $(XCHECK_DIR)/files.f
 
 # SIGN-OFF FEED POINTS
 # The chip's bumps over the final layout's M9 straps, for the static IR drop.
-signoff/$(TOP).feeds.toml: $(FLOW_RESULTS)/6_final.def $(call stamp,scripts/power_feeds.py)
+signoff/$(TOP).feeds.toml: $(FINAL_RESULTS)/6_final.def $(call stamp,scripts/power_feeds.py)
 	$(PYTHON) scripts/power_feeds.py $< $@
 
 # NETLIST OF A LAYOUT STAGE
@@ -152,7 +153,7 @@ $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb $(call stamp,scripts/write_netlist.tc
 	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -no_init -exit scripts/write_netlist.tcl
 
 # README PICTURE
-doc/images/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def $(call stamp,flow/layout_picture.tcl)
+doc/images/$(TOP)_routed.png: $(FINAL_RESULTS)/6_final.def $(call stamp,flow/layout_picture.tcl)
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(FLOW_LEFS)' DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/layout_picture.tcl
@@ -163,9 +164,9 @@ doc/images/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def $(call stamp,flow/layo
 # classed by endpoint, by start and by the mode that needs it. A buffer that
 # cannot be classed, or a count other than the flow's, fails the report.
 HOLD_DIR      ?= build/hold
-HOLD_ODB      ?= $(FLOW_RESULTS)/6_final.odb
-HOLD_SPEF     ?= $(FLOW_RESULTS)/6_final.spef
-HOLD_FIGURES  ?= $(FLOW_REPORTS)/6_final_figures.txt
+HOLD_ODB      ?= $(FINAL_RESULTS)/6_final.odb
+HOLD_SPEF     ?= $(FINAL_RESULTS)/6_final.spef
+HOLD_FIGURES  ?= $(FINAL_REPORTS)/6_final_figures.txt
 HOLD_EXPECTED ?=
 HOLD_MARGIN   := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
 HOLD_TABLES   := $(foreach mode,flow func shift,$(foreach corner,fast slow,$(HOLD_DIR)/$(mode)_$(corner).tsv))
@@ -212,10 +213,10 @@ hold-report-demo:
 # Routed database, GDS, abstract LEF, Liberty of both corners, netlist,
 # parasitics, the constraints of both modes, and the cell-list and Vt reports.
 HANDOFF_DIR := build/handoff
-HANDOFF_ENV  = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef OUT_DIR=$(HANDOFF_DIR) \
+HANDOFF_ENV  = ODB_FILE=$(FINAL_RESULTS)/6_final.odb SPEF_FILE=$(FINAL_RESULTS)/6_final.spef OUT_DIR=$(HANDOFF_DIR) \
                HANDOFF_SETUP=$(HANDOFF_SETUP)
 
-handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(CELLS_DIR)/approved.txt flow/handoff_views.tcl $(HANDOFF_SETUP)
+handoff: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.v $(CELLS_DIR)/approved.txt flow/handoff_views.tcl $(HANDOFF_SETUP)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_ENV) CORNER=slow MODE=func MODE_SDC=$(FUNC_SDC) LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' \
@@ -228,13 +229,13 @@ handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(CELLS_DIR)/appr
 	mv $(HANDOFF_DIR)/shift/$(TOP)_shift.sdc $(HANDOFF_DIR)/
 	mv $(HANDOFF_DIR)/shift/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_shift_slow.lib
 	rm -rf $(HANDOFF_DIR)/shift
-	cp $(FLOW_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(FINAL_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
 	cp $(CELLS_DIR)/approved.txt $(HANDOFF_DIR)/approved_cells.txt
-	$(PYTHON) scripts/check_cells.py $(FLOW_RESULTS)/6_final.def --approved $(CELLS_DIR)/approved.txt > $(HANDOFF_DIR)/cell_list_report.txt
-	$(PYTHON) scripts/check_vt.py $(FLOW_RESULTS)/6_final.def > $(HANDOFF_DIR)/vt_report.txt
+	$(PYTHON) scripts/check_cells.py $(FINAL_RESULTS)/6_final.def --approved $(CELLS_DIR)/approved.txt > $(HANDOFF_DIR)/cell_list_report.txt
+	$(PYTHON) scripts/check_vt.py $(FINAL_RESULTS)/6_final.def > $(HANDOFF_DIR)/vt_report.txt
 	ls $(HANDOFF_DIR)
 
 # VIEW CHECK
@@ -250,7 +251,7 @@ VIEW_FLAT_ENV   = ODB_FILE=$(HANDOFF_DIR)/$(TOP).odb SPEF_FILE=$(HANDOFF_DIR)/$(
 # left out: with scan_en at 1 the timer passes no rising edge through the clock gates, so the
 # registers behind them, the reference registers among them, have no clock.
 VIEW_STA       := openroad -no_splash -no_init -threads 1
-VIEW_STA_ENV    = DEF_FILE=$(FLOW_RESULTS)/6_final.def LEF_FILES='$(FLOW_LEFS)' SPEF_FILE=$(HANDOFF_DIR)/$(TOP).spef
+VIEW_STA_ENV    = DEF_FILE=$(FINAL_RESULTS)/6_final.def LEF_FILES='$(FLOW_LEFS)' SPEF_FILE=$(HANDOFF_DIR)/$(TOP).spef
 
 # $(call view_timing,NAME,LIBERTY,MODE,VIEW,FLAT COMMAND,FLAT SETTINGS): both sessions into $(VIEW_DIR)/NAME
 define view_timing
@@ -309,15 +310,15 @@ view-check-demo:
 	  echo "view-check-demo: the table with an unreadable time failed, as expected"
 
 # WHOLE SIGN-OFF
-# From a clean checkout: the layout to GDS, the own scripts on the final
-# netlist and layout, then the sign-off command itself.
-FINAL_DEF := $(FLOW_RESULTS)/6_final.def
-FINAL_V   := $(FLOW_RESULTS)/6_final.v
+# From a clean checkout: the release 1.0 layout with the ECO to GDS, the own
+# scripts on the final netlist and layout, then the sign-off command itself.
+FINAL_DEF := $(FINAL_RESULTS)/6_final.def
+FINAL_V   := $(FINAL_RESULTS)/6_final.v
 
-signoff: final signoff/$(TOP).feeds.toml
+signoff: eco signoff/$(TOP).feeds.toml
 	$(MAKE) xcheck xcheck-demo
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_V)
-	$(MAKE) check-floorplan
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_V) SCAN_CHAINS=$(BASE_REPORTS)/scan_chains.txt
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BASE_RESULTS)/2_floorplan.def CHECKED_PLACEMENT_DEF=$(FINAL_DEF)
 	$(MAKE) check-count COUNT_DEF=$(FINAL_DEF)
 	$(MAKE) check-cells check-vt NETLIST=$(FINAL_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS)
@@ -341,6 +342,8 @@ ci:
 	$(MAKE) check-cells check-vt NETLIST=$(PLACED_DEF)
 	$(MAKE) xcheck xcheck-demo
 	$(MAKE) check-cells-demo check-vt-demo check-count-demo check-floorplan-demo hold-report-demo
+	$(MAKE) eco
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only frozen --out $(CI_DIR)/frozen
 
 clean:
 	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(DEMO_DIR)

@@ -180,8 +180,11 @@ stage-figures: $(STAGE_FIGURES)
 CHECK_FLOORPLAN = LEF_FILES='$(FLOW_LEFS)' FLOW_CONFIG=$(FLOW_CONFIG) \
   $(LAYOUT_VIEWER) -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
-	CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
+FLOORPLAN_DEF         ?= $(FLOW_RESULTS)/2_floorplan.def
+CHECKED_PLACEMENT_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+check-floorplan: $(FLOORPLAN_DEF) $(CHECKED_PLACEMENT_DEF)
+	CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_PLACED_DEF=$(CHECKED_PLACEMENT_DEF) \
 	  $(CHECK_FLOORPLAN)
 
 # The check must fail on a copy of the placed design with one cell moved
