@@ -191,3 +191,70 @@ the fault.
        two-cycle ERROR response and has no effect.
      - ``fabric_reset``: a read and a write addressed in the last cycle
        before the reset reaches the logic.
+
+Settings crossing in a fabric reset
+-----------------------------------
+
+Release 1.1 changes the enable of the clock gate of the fabric side's held
+settings set, so that a fabric reset no longer clears a set that the core may
+be capturing (Settings transfer in the interface). The held set's reset,
+which the closed gate made unreachable, was removed after the review. The change was reviewed by
+a reviewer who had no part in it and was given only the requirements, the
+specification and the proposed change. The review counted edges through a
+fabric reset at every edge of one set's window (from three edges before the
+set starts to ten after), the shortest fabric reset and resets of 100 and
+300 ns, a fabric reset that meets a core reset in both orders, and a write in
+the first transfer accepted after the reset. It checked the counts with its
+own simulation of the crossing over 20 phases of the core clock, with one
+late synchronizer cycle added by hand where a synchronizer could resolve late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - With the 1.0 enable, a fabric reset whose edge 2 is the edge at which a
+       set starts clears the held set 2.5 ns later, while the core captures
+       2 to 4 core cycles after the start. In 6 of 20 clock phases the core
+       took an all-zero set in place of the set on its way. In silicon a
+       capture at the clearing edge can mix cleared and written bits, and
+       ``ENABLE`` with a zero frame size starts a pass on a zero size.
+     - serious
+     - The held set's gate is closed in reset, so the set stays whole from
+       its start until the next set starts after the reset.
+     - ``fabric_reset``: the reset swept across a set's window at both reset
+       lengths in mid-traffic (``runs/17_settings_reset.rst``), failing on
+       the 1.0 RTL.
+   * - 18
+     - During a fabric reset the core's status request stays high, so the
+       first ``STATUS`` copy after the reset is the one the core took as the
+       reset began: 121 fabric cycles old after a 300 ns reset, and
+       ``CONFIGURED`` 0 for 21 cycles after a set had arrived where the core
+       left its own reset first. The interface promised the current state
+       within 12 cycles.
+     - minor
+     - Not changed in 1.1, which changes only the settings crossing. The
+       interface now states that the first copy after a fabric reset holds
+       the core's state from the start of the reset, and that the current
+       state follows within 12 cycles of the end of the reset.
+     - ``fabric_reset``, the cases with a pass held through the reset: the
+       first copy after the reset must show ``PASS_ACTIVE``. The age of the
+       first copy after a long reset is not checked.
+   * - 19
+     - The text overlapped the table's rows at edge ``s + 1``, gave three core
+       cycles for the acknowledge to return where a late synchronizer makes
+       it four, promised one more set after a core reset also where the core
+       leaves reset first, and said in Resets of one domain that the core
+       keeps its copy through a fabric reset, though it takes a set that had
+       started by edge 2.
+     - minor
+     - Interface text corrected. None of these changes what the ports show,
+       except a pass that a set taken in the reset can start, which the
+       table gives.
+     - Text only; the pass started by a set taken in the reset is checked
+       by ``fabric_reset``.

@@ -668,7 +668,11 @@ runs all the time. Each copy is taken in one ``core_clk`` cycle and loaded
 into ``STATUS`` at one ``fabric_clk`` edge, so the fields of one read always
 belong together. The copy is renewed at least every 9 ``fabric_clk`` cycles,
 and a change in the core shows in ``STATUS`` within 12 ``fabric_clk`` cycles
-(30 ns). ``CONFIGURED`` is set once the core has received a settings set
+(30 ns). A fabric reset is the exception. The core takes the copy that is on
+its way as the reset begins and holds it through the reset, so the first copy
+after the reset shows the core's state from the start of the reset, however
+long ago that was. The current state follows within 12 ``fabric_clk`` cycles
+of the logic leaving reset. ``CONFIGURED`` is set once the core has received a settings set
 since its own reset, whether or not ``ENABLE`` is set in it. ``PASS_ACTIVE``
 is set from the start of a pass to its end. ``LAST_BACKWARD`` is the
 direction of the running or last pass. ``LOOP_MAX`` is the longest
@@ -778,30 +782,36 @@ length of reset that the port allows (30 ns or more in the logic).
        set is cut off)
      - The previous copy stays until the reset values arrive, about 5 ns after
        the logic leaves reset.
-     - 0 from edge 2 until the first copy after the reset, which shows
-       ``CONFIGURED`` and the core's state. The same holds in every row.
-   * - Edge 2 is edge ``s`` or comes after it, before the core takes the set
-       (edges ``s`` to ``s + 1``)
-     - The set is taken whole about 3 ``core_clk`` cycles after edge ``s``,
-       even though the request has fallen at edge 3. The core may start a pass
-       on it if ``ENABLE`` is set in it. The reset values follow, and that pass
-       ends on its own settings.
+     - 0 from edge 2 until the first copy after the reset, about three
+       ``fabric_clk`` cycles after the logic leaves reset. That copy shows the
+       core's state from the start of the reset, and the current state
+       follows within 12 cycles of the end of the reset. The same holds in
+       every row.
+   * - Edge 2 is edge ``s`` or ``s + 1``
+     - The set is taken whole 2 to 4 ``core_clk`` cycles after edge ``s``,
+       even where the request has fallen at edge 3 before that. The core may
+       start a pass on it if ``ENABLE`` is set in it. The reset values follow,
+       and that pass ends on its own settings.
      - As above.
-   * - Edge 2 comes after the core has taken the set, while the acknowledge
-       returns (edges ``s + 2`` to about ``s + 8``)
+   * - Edge 2 is ``s + 2`` or later, while the acknowledge returns (to about
+       ``s + 8``)
      - The core already holds the set. The acknowledge returns to 0 on the
-       core side within three ``core_clk`` cycles of edge 3, so the handshake
-       is idle on both sides long before the reset ends. The reset values
-       follow.
+       core side within four ``core_clk`` cycles of the request's fall at
+       edge 3, so the handshake is idle on both sides long before the reset
+       ends. The reset values follow.
      - As above.
    * - With a core reset
      - The core copy is cleared in the core reset and the core starts no pass
        until a set arrives after it. A set that is held when the core leaves
        reset is taken whole. Once both domains are out of reset the core gets
-       the reset values, and one more set because the fabric side saw the core
-       reset.
+       the reset values. If the fabric side leaves reset while it still sees
+       the core in reset, one more set follows.
      - ``CONFIGURED`` is 0 from the first copy after the core reset until a
-       set arrives.
+       set arrives. A copy taken in the core reset can be partly cleared (see
+       Requests that meet). Where the core left reset before the fabric side,
+       the first copy after the fabric reset can still show ``CONFIGURED`` 0
+       after a set has arrived, and the current state follows within 12
+       cycles.
    * - With a write in the first transfer accepted after the reset
      - Transfers addressed up to edge 2 after the rise of ``fabric_rst_n`` get
        the ERROR response. The first accepted write waits for the set of reset
@@ -834,11 +844,14 @@ Resets of one domain
        with ``plane_wr_sof``.
    * - fabric
      - Every register returns to its reset value and ``EVENTS`` is cleared.
-       ``STATUS`` reads 0 until the first copy after the reset.
-       The core keeps its copy and finishes its pass on it.
-     - Once the fabric side leaves reset it sends its reset values. The core
-       takes them when they arrive, and with ``ENABLE`` clear it starts no
-       pass after the running one until ``ENABLE`` is written.
+       ``STATUS`` reads 0 until the first copy after the reset, which shows
+       the core's state from the start of the reset.
+     - The core keeps its copy, or takes whole a set that had started by
+       edge 2, and a running pass ends on its own settings. Once the fabric
+       side leaves reset it sends its reset values, which the core takes about
+       5 ns later. Until then a set with ``ENABLE`` that was taken in the reset
+       can start a pass. With ``ENABLE`` clear the core then starts no pass
+       after the running one until ``ENABLE`` is written.
 
 After a core reset the core starts no pass until a set has arrived since the
 reset. Events of the core and video domains that occur while the fabric side is

@@ -257,12 +257,20 @@ review finding or a failing test, and the outline below stays as it is.
 Since the freeze the RTL changed once, for review findings 13 to 16
 (``design_review.rst``), which added 102 registers. The layout then placed
 50,197 instances, 49.1% of the frozen core (``runs/``, run 13).
+Release 1.1 changes the held set of the settings crossing: its clock gate
+is closed in a fabric reset and it has no reset of its own (see Clocks,
+resets and crossings). It is made as an ECO on the routed layout of
+release 1.0, which keeps every other cell, the clock tree and the pins where
+they were.
 
 Clocks, resets and crossings
 ----------------------------
 
 Every register uses a synchronous reset from its domain's two-flop reset
 synchronizer, because the ASAP7 scan flip-flops have no asynchronous reset.
+The fabric side's held settings set is the exception (see below): it keeps its
+value in a fabric reset and is unknown after power-up or scan until the first
+set after the reset loads it, which nothing reads before the request rises.
 Each synchronizer stretches the reset to at least 30 ns (32 core, 8 video or
 12 fabric cycles). The slowest receiver of a reset notice is the video side at
 3.749 ns, which samples a level through two flops within three of its cycles

@@ -11,10 +11,12 @@ edge could mix cleared and written bits. The interface note now requires the set
 be held whole through the reset (*Midleton-ME interface*, Settings transfer,
 and the row "A fabric reset and a settings set on its way" of Requests that
 meet). The fix closes the held set's gate in reset, so the set changes only
-when the next one starts.
+when the next one starts, and removes the held set's reset, which could
+then never be clocked.
 
-This record covers the bench check for that rule. The RTL change itself is
-not committed with it.
+This record covers the bench check for that rule. The RTL change is in
+commit bcf3c66, and the ECO that carries it into the layout is in
+``18_eco.rst``.
 
 The check
 ---------
@@ -187,35 +189,40 @@ total grew by less than the ``fabric_reset`` run did. The bench stays well
 under its 40 s.
 
 ``signoff run signoff/midleton_me.toml --only
-lock,design,bench,coverage,mutants -j 8`` with the fix applied to 8b5de6d
-passed every item:
+lock,design,bench,coverage,mutants`` passed every item in two runs. Run 28
+had a first form of the fix that only changed the gate's enable and kept the
+held set's reset branch, which could then never be clocked. Coverage found
+that branch unreached (``rtl/mme_settings_cdc.sv:125``, ``if (!fabric_rst_n)
+begin``, and the assignment under it). The committed fix (bcf3c66) removes
+the branch, since the held set needs no reset, and run 30 repeated the checks
+on it:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - 1.0 (run 26)
-     - 1.1 with the new bench (run 28)
+     - enable only (run 28)
+     - 1.1 as committed (run 30)
    * - lines
      - 100%
      - 99.854% (1364 of 1366)
+     - 100%
    * - branches
      - 100%
      - 99.819% (553 of 554)
+     - 100%
    * - mutants, all
      - 30 of 30
-     - 30 of 30 (one more proved equivalent, one set aside)
+     - 30 of 30
+     - 30 of 30
    * - mutants, control
      - 19 of 20
      - 19 of 20
+     - 19 of 20
 
-The lines and branch not reached are the reset branch of the held set, which
-the fix leaves without a clock in reset. ``coverage/uncovered.txt`` gives::
-
-    rtl/mme_settings_cdc.sv:125	mme_settings_cdc	if	if (!fabric_rst_n) begin
-
-and the line summary also names line 126, the assignment under it. No
-exclusion was added. The survivor is the one of 1.0,
+In run 30 one more mutant was proved equivalent and one set aside, as in
+run 28. The survivor is the one of 1.0,
 ``u_core.u_field_store.read_lookup_q`` stuck at 1
 (``rtl/mme_field_store.sv:252``). The draw has no mutant in the held set's
 gate, so the draw does not show whether the new check catches one there.
