@@ -328,3 +328,36 @@ taps, fill and decap; area is standard-cell area.
      - n/a
      - n/a
      - ``17_settings_reset.rst``
+   * - 29
+     - fccf2fb
+     - ECO of 1.1 on the rebuilt 1.0 layout, ``--only logic,timing``: every check passed, ``frozen`` included
+     - +100.1 sign-off
+     - 0
+     - +2.4 sign-off
+     - 0
+     - 0 router
+     - 7,699
+     - 48,689
+     - ``18_eco.rst``
+   * - 30
+     - bcf3c66
+     - function checks with the committed fix: bench, coverage 100% and 100%, mutants 30 of 30 and 19 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``17_settings_reset.rst``
+   * - 31
+     - e9e0c9a
+     - 1.0 layout rebuilt from its commit and ECO to GDS, whole sign-off from a clean clone with an empty build folder, then ``--release`` and ``--record``; SIGNOFF PASS three times
+     - +100.1 sign-off
+     - 0
+     - +2.4 sign-off
+     - 0
+     - 0 sign-off
+     - 7,699
+     - 48,689
+     - ``18_eco.rst``
