@@ -75,37 +75,43 @@ constants: {{scan_en: 0}}
 budget_wall_s: 1800
 threads: {args.threads}
 max_reported_differences: 1000
+search: points
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 """)
     run = subprocess.run(['eqcheck', '--config', 'job.yaml'], cwd=folder,
                          stdout=open(os.path.join(folder, 'run.log'), 'w'), stderr=subprocess.STDOUT)
+    # One sweep under the pairs that names give lists the points left, and
+    # ends with exit 2. A full search also ends its diagnosis early at times
+    # and leaves thousands of points undecided, so it is not used.
     report_path = os.path.join(folder, 'report.json')
     if run.returncode == 0:
         sys.exit('eco-points: the two syntheses are equivalent, so there is nothing to patch')
-    if run.returncode != 1 or not os.path.exists(report_path):
+    if run.returncode != 2 or not os.path.exists(report_path):
         sys.exit(f'eco-points: eqcheck ended with {run.returncode}, see {folder}/run.log')
     report = json.load(open(report_path))
-    diagnosis = report.get('diagnosis') or {}
-    if diagnosis.get('undecided') or diagnosis.get('open') or not diagnosis.get('failing'):
-        sys.exit(f'eco-points: the diagnosis left points open or named none, see {folder}/run.log')
+    reasons = [reason for reason in report.get('reasons') or [] if reason.get('code') == 'points-left']
+    if len(reasons) != 1:
+        sys.exit(f'eco-points: no list of the points left, see {folder}/run.log')
+    reason = reasons[0]
+    objects = reason.get('objects') or []
+    settled = re.search(r'(\d+) compare points seem to differ and 0 are not decided', reason.get('detail', ''))
+    if not objects or len(objects) != reason.get('objects_count') or not settled \
+            or int(settled.group(1)) != len(objects) or any(not item.startswith('differs ') for item in objects):
+        sys.exit(f'eco-points: the sweep left points open or named none, see {folder}/run.log')
 
-    # The diagnosis lists every point that differs once registers are paired;
-    # the comparison's own list may stop early. Sign-off's equivalence of the
-    # patched layout with the new synthesis shows whether the list was whole.
     types = cell_types(args.candidate)
     points = set()
-    for difference in diagnosis['failing'] + report['comparison']['differences']:
-        instance, _, kind = difference['candidate'].rpartition(':')
+    for item in objects:
+        instance, _, kind = item[len('differs '):].rpartition(':')
         instance = renamed.get('\\' + instance, '\\' + instance).lstrip('\\')
         cell = types.get(instance)
         pin = pin_of(cell or '', kind)
         if pin is None:
-            sys.exit(f'eco-points: cannot map {difference["candidate"]} ({cell}) to a pin')
+            sys.exit(f'eco-points: cannot map {item} ({cell}) to a pin')
         points.add((instance, pin))
-    compared = report['comparison']['compare_points_compared']
     with open(args.out, 'w') as out:
-        out.write(f'# {len(diagnosis["failing"])} of {compared} compare points differ (eqcheck, registers paired)\n')
+        out.write(f'# {len(objects)} compare points differ and none is undecided (eqcheck, registers paired, one sweep)\n')
         for instance, pin in sorted(points):
             out.write(f'{instance} {pin}\n')
     print(open(args.out).read(), end='')
