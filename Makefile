@@ -342,7 +342,7 @@ ci:
 	$(MAKE) check-cells check-vt NETLIST=$(PLACED_DEF)
 	$(MAKE) xcheck xcheck-demo
 	$(MAKE) check-cells-demo check-vt-demo check-count-demo check-floorplan-demo hold-report-demo
-	$(MAKE) eco
+	$(MAKE) eco eco-points-demo
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only frozen --out $(CI_DIR)/frozen
 
 clean:

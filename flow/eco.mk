@@ -67,3 +67,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
 .PHONY: base eco
+
+# The list must fail where the two syntheses are the same.
+eco-points-demo: $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_DIR)
+	$(ECO_DIFF_CMD) $(SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/demo $(ECO_DIR)/demo_points.txt \
+	  > $(ECO_DIR)/demo.log 2>&1; status=$$?; cat $(ECO_DIR)/demo.log; \
+	  if [ $$status -ne 1 ] || ! grep -q 'nothing to patch' $(ECO_DIR)/demo.log; then \
+	    echo "eco-points-demo: two equal syntheses gave a list of points"; exit 1; fi; \
+	  echo "eco-points-demo: two equal syntheses gave no points, as expected"
+
+.PHONY: eco-points-demo
