@@ -5,8 +5,10 @@ Midleton-ME is delivered as one hard block, ``midleton_me``, on a die of
 283.043 x 190.038 um. ``make handoff`` writes its views from the final layout
 into ``build/handoff``, and ``make view-check`` reads the timing views back
 against flat timing of that layout. The figures below are those of the
-release layout, run 26 at commit ecbb974, and of its view check (run record
-*Release 1.0*), unless a figure names another run. These notes cover what each
+release 1.1 layout, run 33 at commit a65b789, and of its view check (run
+record *Release 1.1*), unless a figure names another run. Release 1.1 is an
+ECO on the layout of release 1.0 (run 26), and no figure here moved by more
+than 5 ps between the two. These notes cover what each
 view stands for and what the chip level must add around the block.
 
 Hand-off views
@@ -61,7 +63,7 @@ Hand-off views
    * - cell list, Vt report
      - ``approved_cells.txt``, ``cell_list_report.txt``, ``vt_report.txt``
      - the approved list and the checks of the final DEF against it
-     - 0 of 48,686 instances off the list, 5.32% SLVT
+     - 0 of 48,689 instances off the list, 5.32% SLVT
      -
 
 The SRAMs have a typical Liberty view only, which every corner uses with
@@ -75,7 +77,7 @@ Using the timing models
 -----------------------
 
 Each model was written in a session with one corner loaded, and read back
-within 1.11 ps of flat timing of the block at every judged port. Its use at
+within 1.12 ps of flat timing of the block at every judged port. Its use at
 the chip level needs the following.
 
 - **Derates.** The setup and hold arcs of the inputs already hold the block's
@@ -109,14 +111,14 @@ the chip level needs the following.
        - 122.2 to 142.4 ps
      * - ``fabric_clk``
        - ``u_regs.penalty_lo[0]``
-       - 215.7 to 252.5 ps
-       - 132.4 to 153.4 ps
+       - 215.8 to 252.7 ps
+       - 132.5 to 153.5 ps
 
-  Sign-off picks its own reference registers, and its report for run 26
+  Sign-off picks its own reference registers, and its report for run 33
   gives 230.5, 224.9 and 244.8 ps for them at SS.
 - **Output slack.** The router's flat timing credits the clock path that the
   launching register shares with the reference register, up to 19 ps on the
-  core outputs and 32 ps on the fabric outputs at SS (11 and 21 at FF).
+  core outputs and 37 ps on the fabric outputs at SS (11 and 21 at FF).
   OpenROAD's timer, which sign-off uses, gives no such credit at the ports,
   and neither can the models, so their output slack equals its.
 - **Exceptions.** The models leave out the exceptions that end on inner cells.
@@ -188,27 +190,27 @@ With these budgets the models read, at the worst port (resets aside):
      - Output hold
    * - functional, SS
      - +141.3 ps (``ref_rd_valid``)
-     - +27.1 ps (``ahb_hwdata[27]``)
+     - +27.0 ps (``ahb_hwdata[27]``)
      - +134.1 ps (``plane_wr_valid``)
      - +77.5 ps (``scan_out[9]``)
    * - functional, FF
      - +275.4 ps (``vec_out_ready``)
      - +3.0 ps (``ahb_hwdata[27]``)
      - +260.3 ps (``plane_wr_valid``)
-     - +33.8 ps (``scan_out[9]``)
+     - +33.7 ps (``scan_out[9]``)
 
 Hold margin
 -----------
 
 Inside the block the worst hold slack at sign-off was +9.1 ps at FF in
-functional mode (run 26). Flat timing of a chip with the block's netlist and
+functional mode (run 33). Flat timing of a chip with the block's netlist and
 SPEF may read hold inside the block 4 to 6 ps worse than the block alone, so
 the chip level must run flat hold at FF and expect 3 to 5 ps there. In shift
-mode the worst hold slack was +2.7 ps at FF, on ``fabric_rst_n`` into its
+mode the worst hold slack was +2.4 ps at FF, on ``fabric_rst_n`` into its
 synchronizer. At the ports, the FF model gives ``ahb_hwdata[27]`` only
 +3.0 ps of hold with an ideal driver, so the chip's earliest arrival there,
 its driver included, may come at most 3.0 ps before the reference arrival.
-With the sign-off driver the same port had +9.6 ps.
+With the sign-off driver the same port had +9.2 ps.
 
 Clocks and resets
 -----------------
@@ -216,8 +218,9 @@ Clocks and resets
 - ``core_clk`` runs at 1.067 GHz (937 ps), ``vid_clk`` at 266.7 MHz (3749 ps)
   and ``fabric_clk`` at 400 MHz (2500 ps). The three are asynchronous to each
   other, and every crossing inside the block is synchronized.
-- Every register has a synchronous reset from a two-flop synchronizer, so
-  every clock must run while its reset is low. A reset that reaches a domain
+- Every register but the held settings set of the fabric side, which
+  nothing reads before it is loaded, has a synchronous reset from a two-flop
+  synchronizer, so every clock must run while its reset is low. A reset that reaches a domain
   holds it for at least 30 ns. A pulse on a reset port shorter than one clock
   period may be missed and then resets nothing.
 - The raw resets are asynchronous. The block's constraints give each one core
@@ -233,7 +236,7 @@ Power
 
 Static IR drop has one budget of 2.5% of the supply on each rail, from the
 chip's supply to every cell. Sign-off measures the block's part from ideal
-supplies at its bump pads: 1.98% on VDD and 1.19% on VSS in run 26. The
+supplies at its bump pads: 1.98% on VDD and 1.19% on VSS in run 33. The
 chip level therefore has 0.52% on VDD and 1.31% on VSS (3.6 and 9.2 mV at
 0.7 V) for the package, the bumps and everything above the block's M9. The
 block drew 87.3 mW at TT at sign-off, 65.3 mW of it in the 13 SRAMs.

@@ -361,3 +361,25 @@ taps, fill and decap; area is standard-cell area.
      - 7,699
      - 48,689
      - ``18_eco.rst``
+   * - 32
+     - 3ca935b
+     - release run from a clean clone: stopped at the ECO points, where the full search's diagnosis left 17,311 points undecided; the list is now made by one sweep
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``19_release.rst``
+   * - 33
+     - a65b789
+     - release 1.1: 1.0 layout rebuilt from its commit, ECO to GDS and whole sign-off from an empty build folder, then ``--release``, hand-off views and their check, hold report; SIGNOFF PASS twice
+     - +100.1 sign-off
+     - 0
+     - +2.4 sign-off
+     - 0
+     - 0 sign-off
+     - 7,699
+     - 48,689
+     - ``19_release.rst``

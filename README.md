@@ -10,37 +10,80 @@ core clock, 13 SRAM macros and full scan.
 
 ![Routed layout](doc/images/midleton_me_routed.png)
 
-Release 1.0 of the block is **signed off** at commit ecbb974 (tag `v1.0`).
-The release run (run 26), from a clean clone of that commit with an empty
-build folder, ended SIGNOFF PASS under `make signoff` and again under
-`signoff run signoff/midleton_me.toml --release`, and every own script of
-`make signoff` passed. `signoff/pending` is empty. The outline is frozen at
+Release 1.1 of the block is **signed off** at commit a65b789. It is release 1.0
+with one late functional change in the settings crossing, made as a scripted
+ECO on the routed layout of 1.0 (see Release 1.1 below). The release run
+(run 33), from a clean clone of that commit with an empty build folder,
+rebuilt the 1.0 layout from its commit, applied the ECO, and ended SIGNOFF
+PASS under `make signoff` and again under
+`signoff run signoff/midleton_me.toml --release`, with `[frozen]` holding the
+placement, clock tree, pins and outline of 1.0 and every own script of
+`make signoff` passing. `signoff/pending` is empty. The outline is frozen at
 `LANES` = 34 (see `doc/specification.rst`). The hand-off views come from the
 same build by `make handoff` (see `doc/integration.rst`).
 
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst`, at the commit given.
-"Release" is run 26 at ecbb974 (`runs/16_release.rst`).
+"Release" is run 33 at a65b789, release 1.1 (`runs/19_release.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner | 0.937 ns, 3% uncertainty, 5% OCV | setup slack +100.1 ps (sign-off, extracted) | release |
-| Hold, fast corner | 8 ps uncertainty | hold slack +2.7 ps (shift mode, `fabric_rst_n` into its synchronizer); +9.1 ps in functional mode | release |
+| Hold, fast corner | 8 ps uncertainty | hold slack +2.4 ps (shift mode, `fabric_rst_n` into its synchronizer); +9.1 ps in functional mode | release |
 | Port budgets | as the specification gives, scan ports 40% in functional mode | met in both modes at every corner | release |
 | Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | release |
 | Timing at placement | within 5% of the period | worst slack -3.5 ps (ideal clocks) | run 12, 9ad08ee |
 | Left-neighbour loop | at most 16 cycles | 13 cycles (`STATUS.LOOP_MAX`) | bench, fab7b4e |
-| Placed instances | about 48,000 | 48,686 at `LANES` = 34, 3,367 of them hold buffers | release |
+| Placed instances | about 48,000 | 48,689 at `LANES` = 34, 3,367 of them hold buffers | release |
 | Die area | at most 53,789 um2 | 53,788.9 um2 (283.043 x 190.038 um) | release |
-| Cell list | no off-list instance | 0 of 48,686 | release |
+| Cell list | no off-list instance | 0 of 48,689 | release |
 | SLVT share | at most 32% | 5.32% | release |
 | Starting utilization | 46% in a 3:2 core | 47.4% at the floorplan, core 278.96 x 185.76 um (1.502:1), frozen | release |
 | Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check and sign-off | release |
 | Static IR drop | 2.5% per rail at the bump feeds | 1.98% VDD, 1.19% VSS | release |
 | Power | recorded | 87.3 mW at TT, 65.3 mW of it in the SRAMs | release |
 | DRC and LVS | clean | 0 DRC violations in the sampled windows, LVS clean | release |
-| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 95% (control) on the default draw; other draws 100% and 95% (seed 1), 86.7% and 90% (seed 2), 86.7% and 80% (seed 3) | release; runs 16 to 18 |
+| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 95% (control) on the default draw; on 1.0 only, other draws 100% and 95% (seed 1), 86.7% and 90% (seed 2), 86.7% and 80% (seed 3) | release; other draws `runs/10_mutant_draws.rst` |
+
+## Release 1.1
+
+Signed off at a65b789 by run 33 (`runs/19_release.rst`). What changed from 1.0,
+and why:
+
+- A fabric reset while a settings set was on its way cleared the fabric
+  side's held set under the core's capture, so the core could take a cleared
+  set, or in silicon a mix of cleared and written bits, and start a pass on a
+  zero frame size. The held set's clock gate is now closed in a fabric reset
+  and the held set has no reset, so the core copy is always a set that the
+  fabric side held whole (`doc/interface.rst`, Settings transfer). The
+  `fabric_reset` bench run sweeps the reset across a set's window in
+  mid-traffic; it fails on 1.0 and passes on 1.1 (`runs/17_settings_reset.rst`).
+  A review of the change by a reviewer who had no part in it is in
+  `doc/design_review.rst` (rows 17 to 19).
+- The change is an ECO on the 1.0 layout (`make eco`, `runs/18_eco.rst`):
+  the equivalence of the two syntheses gives 92 differing pins (the gate's
+  enable and the 91 held registers' data inputs), 94 gates are added on free
+  fill sites and 91 dead gates removed, no other cell moves, and 301 nets are
+  rerouted. Timing, power and IR drop are those of 1.0 within a fraction of a
+  picosecond and a percent.
+
+Left open in 1.1, besides what stays open from 1.0 below:
+
+- The first `STATUS` copy after a fabric reset shows the core's state from
+  the start of the reset, with the current state within 12 fabric cycles
+  after it. The interface states this; it was not changed (review finding 18).
+- The bench sees the 1.0 fault only as a cleared set, since the simulation
+  never mixes bits, and only with the reset at the set's start and the core
+  edge late in its period. The other limits of that check are listed in
+  `runs/17_settings_reset.rst`.
+- The mutant draws other than the default one (seeds 1 to 3) were not run
+  again on 1.1.
+
+Release 1.0 stays buildable from its commit. `make base` extracts ecbb974
+with `git archive` into `build/base` and builds its layout there, byte for
+byte as in its release run. For the whole 1.0 sign-off, check out ecbb974 in
+a clean clone and run `make signoff` there.
 
 ## Release 1.0
 
@@ -89,17 +132,19 @@ It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,m
 synthesis and the flow through global placement, the scan shift simulation,
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
 placed DEF, and the own checks of floorplan, instance count, cell list and
-SLVT share with their failing demos, and the hold report's failing demo.
+SLVT share with their failing demos, the hold report's failing demo, and the
+ECO on the rebuilt 1.0 layout with sign-off's `frozen` check.
 
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make synth` | synthesis with the approved cell list |
-| `make place`, `make final` | the layout through placement, or to GDS |
+| `make place`, `make final` | a new layout of the current RTL through placement, or to GDS |
+| `make base` | the release 1.0 layout, rebuilt from its commit in `build/base` |
+| `make eco` | the ECO of the current RTL on the release 1.0 layout, to GDS: the signed-off layout |
 | `make handoff` | routed database, GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC of both modes, cell-list and Vt reports in `build/handoff` |
 | `make view-check` | read each timing view back as one cell and compare its ports with flat timing |
-| `make hold-report` | class the hold buffers of the routed layout by endpoint and start |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make scan-shift SCAN_NETLIST=...` | shift every chain of a stitched netlist |
 | `make check-floorplan`, `check-count`, `check-cells`, `check-vt` | own checks |
