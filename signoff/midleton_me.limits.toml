@@ -10,7 +10,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 1.2 }
+macro_mw = { fakeram_256x128 = 2.5, fakeram_256x64 = 1.5 }
 corner = "SS"
 
 [[timing.clock]]
