@@ -21,8 +21,8 @@ MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram_256x
 SYNTH_LIBS := $(strip $(SS_LIBS) $(MACRO_LIBS))
 
 # SYNTHESIS
-# $(SYNTH_CMD) top=TOP files=LIST sdc=FILE out=DIR dont_use=FILE
-SYNTH_CMD = $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl threads=$(THREADS) "libs=$(SYNTH_LIBS)"
+# In a recipe whose target lies in the output folder: $(SYNTH_CMD) top=TOP files=LIST sdc=FILE out=DIR dont_use=FILE
+SYNTH_CMD = $(GATESYN) --run-record $(@D)/synth.run.json tools/synth.tcl threads=$(THREADS) "libs=$(SYNTH_LIBS)"
 SYNTH_STAGES := stages
 
 # A constraint that names nothing or can't be applied, an unclocked register or a missing module fails the run
