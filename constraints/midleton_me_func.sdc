@@ -1,11 +1,41 @@
 source /opt/signoff/sdc.tcl
 
+# SPEED GRADE
+# One file serves both speed grades of the block (specification, "Speed grades").
+# SPEED_GRADE, a Tcl variable or else an environment variable, names the grade:
+#   base  core_clk 1.067 GHz (937 ps), vid_clk 266.7 MHz (3749 ps)
+#   fast  core_clk 1.333 GHz (750 ps), vid_clk 333.3 MHz (3000 ps)
+# fabric_clk stays at 400 MHz in both. A missing or unknown grade stops the read.
+if {[info exists ::SPEED_GRADE]} {
+  set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+} else {
+  error "midleton_me_func.sdc: SPEED_GRADE is not set (base or fast)"
+}
+switch -exact -- $speed_grade {
+  base {
+    set core_period 937
+    set vid_period 3749
+  }
+  fast {
+    set core_period 750
+    set vid_period 3000
+  }
+  default {
+    error "midleton_me_func.sdc: unknown SPEED_GRADE '$speed_grade' (base or fast)"
+  }
+}
+set fabric_period 2500
+
 # CLOCKS
 # Times in ps and loads in fF, the units of the kit's Liberty
-set core_period 937
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name vid_clk -period 3749 [get_ports vid_clk]
-create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+create_clock -name vid_clk -period $vid_period [get_ports vid_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+
+# The PLL's jitter does not shrink with its period, so setup uncertainty is the
+# same absolute figure in both grades.
 
 set_clock_uncertainty -setup 28.2 [get_clocks core_clk]
 set_clock_uncertainty -setup 112.5 [get_clocks vid_clk]
@@ -43,6 +73,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
 # CORE_CLK INTERFACES
+# The port budgets are absolute and the same in both grades: the adjacent
+# controller's and the panel's timing does not change with the grade.
 set outside [at_mean_arrival core_clk]
 
 # plane reads
@@ -72,16 +104,18 @@ set_input_delay {*}$outside -min 0 [get_ports vec_out_ready]
 
 # scan chains 0 to 13
 # In functional mode the scan ports get 40% of their clock's period outside the block,
-# the share that shift mode gives them (4 ns of 10 ns): 375 ps of core_clk
+# the share that shift mode gives them (4 ns of 10 ns): 375 ps of core_clk in the
+# base grade, 300 ps in the fast one
+set core_scan_budget [expr {round(0.4 * $core_period)}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 14} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$outside -max 375 $core_scan_in
+set_input_delay {*}$outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
-set_output_delay {*}$outside -max 375 $core_scan_out
+set_output_delay {*}$outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 
 # VID_CLK INTERFACES
@@ -91,10 +125,11 @@ set outside [at_mean_arrival vid_clk]
 set_input_delay {*}$outside -max 1500 [get_ports {luma_valid luma_sof luma_eol luma_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {luma_valid luma_sof luma_eol luma_data[*]}]
 
-# scan chain 14: 40% of vid_clk outside the block
-set_input_delay {*}$outside -max 1500 [get_ports {scan_in[14]}]
+# scan chain 14: 40% of vid_clk outside the block, 1500 ps in the base grade, 1200 ps in the fast one
+set vid_scan_budget [expr {round(0.4 * $vid_period)}]
+set_input_delay {*}$outside -max $vid_scan_budget [get_ports {scan_in[14]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[14]}]
-set_output_delay {*}$outside -max 1500 [get_ports {scan_out[14]}]
+set_output_delay {*}$outside -max $vid_scan_budget [get_ports {scan_out[14]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[14]}]
 
 # FABRIC_CLK INTERFACES
@@ -109,9 +144,10 @@ set_output_delay {*}$outside -max 1100 $ahb_out
 set_output_delay {*}$outside -min 0 $ahb_out
 
 # scan chain 15: 40% of fabric_clk outside the block
-set_input_delay {*}$outside -max 1000 [get_ports {scan_in[15]}]
+set fabric_scan_budget [expr {round(0.4 * $fabric_period)}]
+set_input_delay {*}$outside -max $fabric_scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$outside -max 1000 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -max $fabric_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # SCAN ENABLE
