@@ -15,6 +15,21 @@ SHIFT_SDC := constraints/midleton_me_shift.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 NETLIST       ?= $(SYNTH_NETLIST)
 
+# SPEED GRADES
+# The functional constraints serve both grades through SPEED_GRADE (base:
+# core_clk 1.067 GHz, fast: 1.333 GHz). The layout is synthesized, placed,
+# routed and repaired at the fast grade, whose constraints bind, and both
+# grades are signed off on it, each in its own configuration. Every tool that
+# this Makefile starts on the functional constraints times the fast grade,
+# unless its recipe names the base grade.
+LAYOUT_GRADE := fast
+export SPEED_GRADE := $(LAYOUT_GRADE)
+
+# Release 1.1 was an ECO from a synthesis of this RTL at the base grade, and
+# is rebuilt from one.
+SYNTH_1_1_DIR     := build/synth_1_1
+SYNTH_1_1_NETLIST := $(SYNTH_1_1_DIR)/$(TOP).v
+
 # CONTENT STAMPS
 # Rules depend on a stamp of each source file, and a stamp is rewritten only
 # when the file's content changes, so a fresh checkout or a touched file
@@ -40,7 +55,7 @@ FINAL_REPORTS := $(FLOW_REPORTS)
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: pin-plan lef-check lef-check-demo check-macros check-macros-demo hold-report hold-report-demo hold-bare-check hold-stages cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo handoff view-check view-check-sta view-check-demo signoff ci clean
+.PHONY: setup-classes pin-plan lef-check lef-check-demo check-macros check-macros-demo hold-report hold-report-demo hold-bare-check hold-stages cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo handoff view-check view-check-sta view-check-demo signoff ci clean
 
 # CELL LIST
 cells: $(CELLS_DIR)/approved.txt
@@ -54,12 +69,23 @@ $(SYNTH_DIR)/rtl.f: $(call stamp,$(DESIGN))
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  print("\n".join(["+incdir+" + folder for folder in design.get("inc") or []] + design["files"]))' $(DESIGN) > $@
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/rtl.f $(call stamp,$(wildcard rtl/*.sv) $(FUNC_SDC) tools/synth.tcl tools/tools.mk) \
+# $(call synthesize,GRADE): the recipe of a synthesis into the target's folder
+define synthesize
+	@mkdir -p $(@D)
+	@echo "synthesis of $(TOP) at the $(1) grade, log in $(@D)/synth.log"
+	@SPEED_GRADE=$(1) $(SYNTH_CMD) top=$(TOP) files=$(SYNTH_DIR)/rtl.f sdc=$(FUNC_SDC) out=$(@D) \
+	  dont_use=$(CELLS_DIR)/dont_use.txt > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_LOG_ERRORS)' $(@D)/synth.log; then echo "synth: a message above fails the run"; exit 1; fi
+endef
+
+SYNTH_INPUTS = $(SYNTH_DIR)/rtl.f $(call stamp,$(wildcard rtl/*.sv) $(FUNC_SDC) tools/synth.tcl tools/tools.mk) \
   $(CELLS_DIR)/dont_use.txt
-	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
-	@$(SYNTH_CMD) top=$(TOP) files=$(SYNTH_DIR)/rtl.f sdc=$(FUNC_SDC) out=$(SYNTH_DIR) \
-	  dont_use=$(CELLS_DIR)/dont_use.txt > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@if grep -E '$(SYNTH_LOG_ERRORS)' $(SYNTH_DIR)/synth.log; then echo "synth: a message above fails the run"; exit 1; fi
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	$(call synthesize,$(LAYOUT_GRADE))
+
+$(SYNTH_1_1_NETLIST): $(SYNTH_INPUTS)
+	$(call synthesize,base)
 
 $(SYNTH_DIR)/$(TOP).stats.txt: $(SYNTH_NETLIST) $(CELLS_DIR)/approved.txt $(call stamp,scripts/check_cells.py scripts/check_vt.py)
 	grep -v '^#' $(SYNTH_DIR)/results.txt > $@
@@ -241,6 +267,44 @@ hold-stages: $(call stamp,flow/hold_endpoints.tcl scripts/hold_stages.py)
 	$(PYTHON) scripts/hold_stages.py --dir $(HOLD_STAGE_DIR) --view "$(HOLD_STAGE_VIEWS)" --margin $(HOLD_MARGIN) \
 	  --out $(HOLD_STAGE_DIR)/report.txt
 
+# SETUP PATH CLASSES
+# The worst setup endpoints of each layout stage, in functional mode at the
+# slow corner and the layout's grade, classed by where they start and end.
+# Stages: place (ideal clocks, placement estimates), cts, grt_before (global
+# route before its repair), grt and final, each from the flow's own database
+# and parasitics.
+SETUP_DIR    ?= build/setup
+SETUP_COUNT  ?= 300
+SETUP_STAGES ?= place grt_before grt final
+setup_odb_place      := 3_place.odb
+setup_rc_place       := placement
+setup_odb_grt_before := 5_1_grt_before_repair.odb
+setup_rc_grt_before  := $(FLOW_RESULTS)/5_1_grt_before_repair_slow.spef
+setup_odb_grt        := 5_1_grt.odb
+setup_rc_grt         := $(FLOW_RESULTS)/5_1_grt_slow.spef
+setup_odb_final      := 6_final.odb
+setup_rc_final       := $(FLOW_RESULTS)/6_final.spef
+
+setup-classes: $(call stamp,flow/setup_paths.tcl scripts/setup_classes.py $(FUNC_SDC))
+	@mkdir -p $(SETUP_DIR)
+	@for stage in $(SETUP_STAGES); do \
+	  case $$stage in \
+	    place) odb=$(setup_odb_place); rc=$(setup_rc_place);; \
+	    grt_before) odb=$(setup_odb_grt_before); rc=$(setup_rc_grt_before);; \
+	    grt) odb=$(setup_odb_grt); rc=$(setup_rc_grt);; \
+	    final) odb=$(setup_odb_final); rc=$(setup_rc_final);; \
+	    *) echo "setup-classes: FAIL unknown stage $$stage"; exit 1;; \
+	  esac; \
+	  ODB_FILE=$(FLOW_RESULTS)/$$odb PARASITICS=$$rc LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' SDC_FILE=$(FUNC_SDC) \
+	    PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl PATH_COUNT=$(SETUP_COUNT) OUT_FILE=$(SETUP_DIR)/$$stage.json \
+	    $(PNR_EXE) -no_init -exit flow/setup_paths.tcl > $(SETUP_DIR)/$$stage.log 2>&1 \
+	    || { echo "setup-classes: FAIL stage $$stage, log in $(SETUP_DIR)/$$stage.log"; exit 1; }; \
+	  $(PYTHON) scripts/setup_classes.py $(SETUP_DIR)/$$stage.json --count $(SETUP_COUNT) \
+	    --title "$$stage ($$odb, $$rc, $(SPEED_GRADE) grade)" --paths $(SETUP_DIR)/$$stage.tsv \
+	    > $(SETUP_DIR)/$$stage.txt || { cat $(SETUP_DIR)/$$stage.txt; exit 1; }; \
+	  cat $(SETUP_DIR)/$$stage.txt; echo; \
+	done
+
 # The report must fail on chain tables in which one chain has no hold path.
 hold-report-demo:
 	@mkdir -p $(DEMO_DIR)
@@ -354,7 +418,8 @@ view-check-demo:
 # WHOLE SIGN-OFF
 # From a clean checkout: the release 1.1 layout, which the frozen check and
 # the abstract's check compare against, this release's layout to GDS, the own
-# scripts on the final netlist and layout, then the sign-off command itself.
+# scripts on the final netlist and layout, then the sign-off command itself,
+# once for each speed grade, the fast grade first.
 FINAL_DEF := $(FINAL_RESULTS)/6_final.def
 FINAL_V   := $(FINAL_RESULTS)/6_final.v
 
@@ -365,6 +430,7 @@ signoff: final eco signoff/$(TOP).feeds.toml
 	$(MAKE) check-macros check-macros-demo
 	$(MAKE) check-count COUNT_DEF=$(FINAL_DEF)
 	$(MAKE) check-cells check-vt NETLIST=$(FINAL_DEF)
+	$(SIGNOFF) run $(SIGNOFF_FAST_CFG) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS)
 
 # PIN PLAN
@@ -381,7 +447,7 @@ LEF_DIR_1_1 := build/handoff_1_1
 $(LEF_DIR_1_1)/$(TOP).lef: $(ECO_RESULTS)/6_final.odb flow/handoff_views.tcl $(HANDOFF_SETUP)
 	rm -rf $(LEF_DIR_1_1)
 	mkdir -p $(LEF_DIR_1_1)
-	ODB_FILE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/6_final.spef OUT_DIR=$(LEF_DIR_1_1) \
+	SPEED_GRADE=base ODB_FILE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/6_final.spef OUT_DIR=$(LEF_DIR_1_1) \
 	  HANDOFF_SETUP=$(HANDOFF_SETUP) CORNER=slow MODE=func MODE_SDC=$(FUNC_SDC) LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' \
 	  $(PNR_EXE) -no_init -exit flow/handoff_views.tcl > $(LEF_DIR_1_1)/slow.log 2>&1
 	test -s $@
@@ -420,7 +486,10 @@ check-macros-demo: $(MACRO_DEF_1_1) $(call stamp,scripts/compare_macros.py)
 
 # CONTINUOUS INTEGRATION
 SIGNOFF     := signoff
-SIGNOFF_CFG := signoff/$(TOP).toml
+# One configuration for each speed grade, on the same layout: the base grade
+# (1.067 GHz) and the fast grade (1.333 GHz), to which the layout is built.
+SIGNOFF_CFG      := signoff/$(TOP).toml
+SIGNOFF_FAST_CFG := signoff/$(TOP)_fast.toml
 CI_DIR      := build/ci
 PLACED_DEF  := $(FLOW_RESULTS)/3_place.def
 PLACED_V    := $(FLOW_RESULTS)/3_place.v
@@ -432,7 +501,7 @@ ci:
 	$(MAKE) $(PLACED_V)
 	$(MAKE) scan-shift scan-shift-demo
 	$(MAKE) equiv NETLIST=$(PLACED_V)
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+	$(SIGNOFF) run $(SIGNOFF_FAST_CFG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) check-floorplan check-count
 	$(MAKE) check-cells check-vt NETLIST=$(PLACED_DEF)
 	$(MAKE) xcheck xcheck-demo

@@ -23,18 +23,19 @@ base: $(BASE_RESULTS)/6_final.def
 
 # CHANGED CONES
 # The equivalence of the two syntheses names the pins whose logic differs,
-# and the patch copies their cones from the new synthesis.
+# and the patch copies their cones from the new synthesis, at the base grade
+# as release 1.1 had it.
 ECO_DIR     := build/eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/midleton_me/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/midleton_me/eco
 ECO_LOGS    := $(FLOW_WORK)/logs/asap7/midleton_me/eco
 
-$(ECO_DIR)/points.txt: $(BASE_SYNTH) $(SYNTH_NETLIST)
+$(ECO_DIR)/points.txt: $(BASE_SYNTH) $(SYNTH_1_1_NETLIST)
 	@mkdir -p $(ECO_DIR)
-	$(ECO_DIFF_CMD) $(BASE_SYNTH) $(SYNTH_NETLIST) $(ECO_DIR)/diff $@
+	$(ECO_DIFF_CMD) $(BASE_SYNTH) $(SYNTH_1_1_NETLIST) $(ECO_DIR)/diff $@
 
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.txt $(SYNTH_NETLIST) $(call stamp,scripts/eco_patch.py)
-	$(PYTHON) scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_DIR)/points.txt --out $@
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.txt $(SYNTH_1_1_NETLIST) $(call stamp,scripts/eco_patch.py)
+	$(PYTHON) scripts/eco_patch.py $(SYNTH_1_1_NETLIST) $(ECO_DIR)/points.txt --out $@
 
 # ECO
 # The start database is copied into the ECO's own results; the patched and

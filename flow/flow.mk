@@ -9,6 +9,8 @@ FLOW_SDC           ?= $(or $(FUNC_SDC),constraints/midleton_me_func.sdc)
 FLOW_SHIFT_SDC     ?= $(or $(SHIFT_SDC),constraints/midleton_me_shift.sdc)
 FLOW_DONT_USE_FILE ?= $(or $(CELLS_DIR),build/cells)/dont_use_flow.txt
 FLOW_CONFIG        ?= $(FLOW_SCRIPTS)/config.mk
+# The speed grade whose functional constraints the layout is built to
+FLOW_GRADE         ?= $(or $(LAYOUT_GRADE),fast)
 
 # CONTENT STAMPS
 # The including Makefile maps each source file to a stamp that changes only
@@ -31,7 +33,7 @@ FLOW_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 # STOCK FLOW
 # Stages are started through their do- targets, so that the dependencies
 # below decide what reruns when a hook script changes.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = SPEED_GRADE=$(FLOW_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
@@ -47,10 +49,10 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	cp $< $@
 
 # The functional constraints leave scan_en free when the flow reads them, so
-# that shift paths get hold repair too.
+# that shift paths get hold repair too, and time the layout's grade.
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(call stamp,$(FLOW_SDC))
 	mkdir -p $(FLOW_RESULTS)
-	printf 'set ::scan_en_free 1\nsource %s\n' $(abspath $(FLOW_SDC)) > $@
+	printf 'set ::scan_en_free 1\nset ::SPEED_GRADE %s\nsource %s\n' $(FLOW_GRADE) $(abspath $(FLOW_SDC)) > $@
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(call stamp,$(FLOW_CONFIG)) $(FLOW_DONT_USE_FILE)
 	$(ORFS) do-1_synth
