@@ -1,0 +1,30 @@
+# Fast speed grade: core_clk 1.333 GHz, vid_clk 333.3 MHz, fabric_clk 400 MHz
+# (specification, "Speed grades"). The layout is built to this grade.
+name = "midleton_me-fast"
+include = ["signoff/midleton_me.limits.toml", "signoff/midleton_me.feeds.toml",
+           "signoff/midleton_me.common.toml"]
+
+# RELEASE TARGETS
+# The grade's core period, and the hold margins of the base grade: hold inside
+# the block keeps the margin that the integration notes give for flat chip
+# timing.
+[[goal]]
+figure = "period_core_clk_ns"
+max = 0.750
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0024
+
+[[mode]]
+name = "func"
+sdc = ["constraints/midleton_me_func.sdc"]
+vars = { SPEED_GRADE = "fast" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/midleton_me_shift.sdc"]
