@@ -37,10 +37,11 @@ proc scan_loads { net } {
         set inst [$iterm getInst]
         if { [[$iterm getMTerm] getName] == "SI" } {
           lappend found [list $iterm $inverters]
-        } elseif { [regexp {^(BUF|INV)} [[$inst getMaster] getName] kind] } {
+        } elseif { [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName] kind] } {
+          # repair may buffer a scan hop with clock inverters (CKINVDC) too
           foreach output [$inst getITerms] {
             if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-              lappend next [list [$output getNet] [expr {$inverters + ($kind == "INV")}]]
+              lappend next [list [$output getNet] [expr {$inverters + ($kind != "BUF")}]]
             }
           }
         }
@@ -191,7 +192,7 @@ while { $freed != {} } {
         set driver [$iterm getInst]
       }
     }
-    if { $loads > 0 || [$net getBTerms] != {} || $driver == "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] } {
+    if { $loads > 0 || [$net getBTerms] != {} || $driver == "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
       continue
     }
     foreach iterm [$driver getITerms] {
