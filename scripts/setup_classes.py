@@ -21,7 +21,9 @@ Each class gets its count, worst slack, median logic depth (cells on the data
 path, the launching register's clock-to-output included), and the shares of
 the data path's delay in cells and wires, with the clock's part: the launch
 clock's latency less the capture clock's and less the common path's credit,
-which a late launch adds to the path. At placement the clocks are ideal. Times in ps. A report that can't be read, or fewer paths than asked
+which a late launch adds to the path. At placement the clocks are ideal, and
+for port paths the column is empty: a port's delay counts from the
+registers' mean arrival, which no clock path of the report shows. Times in ps. A report that can't be read, or fewer paths than asked
 for where the report has fewer endpoints than that, fails.
 """
 import argparse
@@ -110,12 +112,16 @@ def figures(check):
             depth += 1
     capture = check["target_clock_path"][-1]["arrival"] * ps if check.get("target_clock_path") else 0.0
     crpr = float(check.get("crpr") or 0.0) * ps
+    clock = launch - capture - crpr
+    if "/" not in check["startpoint"] or "/" not in check["endpoint"]:
+        # a port's delay counts from the registers' mean arrival, not from a clock path
+        clock = None
     return {
         "slack": check["slack"] * ps,
         "depth": depth,
         "cell": cell,
         "wire": wire,
-        "clock": launch - capture - crpr,
+        "clock": clock,
     }
 
 
@@ -163,17 +169,19 @@ def main():
         total_cell = sum(f["cell"] for f in figs)
         total_wire = sum(f["wire"] for f in figs)
         total = total_cell + total_wire
-        print("%-40s %6d %9.1f %6.0f %7.0f %7.0f %8.1f" % (
+        clocks = [f["clock"] for f in figs if f["clock"] is not None]
+        print("%-40s %6d %9.1f %6.0f %7.0f %7.0f %8s" % (
             name[:40], len(figs), min(f["slack"] for f in figs),
             statistics.median(f["depth"] for f in figs),
             100 * total_cell / total if total else 0, 100 * total_wire / total if total else 0,
-            statistics.median(f["clock"] for f in figs)))
+            "%.1f" % statistics.median(clocks) if clocks else "-"))
     if args.paths:
         with open(args.paths, "w") as out:
             out.write("class\tstart\tend\tslack_ps\tdepth\tcell_ps\twire_ps\tclock_ps\n")
             for name, start, end, fig in rows:
-                out.write("%s\t%s\t%s\t%.1f\t%d\t%.1f\t%.1f\t%.1f\n" % (
-                    name, start, end, fig["slack"], fig["depth"], fig["cell"], fig["wire"], fig["clock"]))
+                out.write("%s\t%s\t%s\t%.1f\t%d\t%.1f\t%.1f\t%s\n" % (
+                    name, start, end, fig["slack"], fig["depth"], fig["cell"], fig["wire"],
+                    "-" if fig["clock"] is None else "%.1f" % fig["clock"]))
     return 0
 
 
