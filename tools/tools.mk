@@ -56,6 +56,11 @@ EQUIV_CMD = $(EQCHECK) --config job.yaml
 # only the ends that miss the margin, and pads none that meet it narrowly.
 export FLOW_REPAIR_ARGS := -hold_missed_only
 
+# Settings of laypnr's own for setup repair after the clock tree, stored in
+# the design: the price of area against period, and repair of the ends within
+# reach where a few miss by far.
+export FLOW_REPAIR_SETUP := $(abspath tools/repair_setup.tcl)
+
 # INTEGRATION VIEWS
 # Settings of laypnr's own, sourced in each session of flow/handoff_views.tcl
 HANDOFF_SETUP := tools/handoff_setup.tcl
