@@ -111,7 +111,7 @@ $(FLOW_REPORTS)/3_place_figures.txt: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_figures.tcl RUN_LOG_NAME_STEM=3_place_figures
 
 # CLOCK TREE
-CTS_HOOKS = $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+CTS_HOOKS = $(FLOW_REPAIR_SETUP) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(call stamp,$(CTS_HOOKS)) $(call stamp,$(FLOW_SDC) $(FLOW_SHIFT_SDC))
 	$(ORFS) do-4_1_cts

@@ -1,6 +1,9 @@
 set block [ord::get_db_block]
 set sram_lead 40.0         ;# ps, SRAM clock ahead of the registers that drive it
 set tree_buffer BUFx12f_ASAP7_75t_L
+# A bank's clock buffer loads the tree net that feeds it: BUFx12 drives as
+# much as BUFx12f with half its input capacitance (1.16 fF against 2.26 fF).
+set sram_tap_buffer BUFx12_ASAP7_75t_L
 
 # Rising-edge clock arrival at a pin, midway between early and late, in ps
 proc clock_arrival { pin scene } {
@@ -104,62 +107,62 @@ proc driver_arrival { drivers scene } {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Tree nets near a point, each with its distance in microns appended. Only
-# nets ahead of the clock gates serve, so the search widens until it finds a
-# few.
-proc taps_near { nets x y } {
-  foreach radius {80 160 400} {
-    set nearby {}
-    foreach candidate $nets {
-      lassign [lindex $candidate 2] net_x net_y
-      set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
-      if { $distance < $radius } {
-        lappend nearby [list {*}$candidate $distance]
-      }
-    }
-    if { [llength $nearby] >= 3 } {
-      break
+# Tree nets within a radius of a point, each with its distance in microns
+# appended. Only nets ahead of the clock gates serve.
+proc taps_near { nets x y radius } {
+  set nearby {}
+  foreach candidate $nets {
+    lassign [lindex $candidate 2] net_x net_y
+    set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    if { $distance < $radius } {
+      lappend nearby [list {*}$candidate $distance]
     }
   }
   return $nearby
 }
 
 # Moves a bank's clock buffer to the tap that brings its clock pin nearest
-# the target. Up to four taps are tried, each choice correcting the tap delay
-# by the last measurement. Each micron of distance counts as 0.1 ps, and each
+# the target. Up to four taps within 80 um are tried, each choice correcting
+# the tap delay by the last measurement; while none comes within 8 ps, up to
+# four more within 160 um and then 400 um (a bank whose near taps were all
+# late had its clock 28 ps after its drivers' mean, and hundreds of hold
+# buffers at its inputs). Each micron of distance counts as 0.1 ps, and each
 # bank already on a net as 6 ps, for the load that they add to the tree.
 # Returns the tap delay seen last.
-proc tune_tap { buffer_input pin nearby target tap_delay } {
+proc tune_tap { buffer_input pin nets x y target tap_delay } {
   set tried [dict create]
-  for { set try 0 } { $try < 4 } { incr try } {
-    set best ""
-    set best_cost 1e9
-    foreach candidate $nearby {
-      lassign $candidate net time - distance
-      set banks 0
-      foreach iterm [$net getITerms] {
-        if { [string match sram_clock_buffer* [[$iterm getInst] getName]] && $iterm != $buffer_input } {
-          incr banks
+  foreach radius {80 160 400} {
+    set nearby [taps_near $nets $x $y $radius]
+    for { set try 0 } { $try < 4 } { incr try } {
+      set best ""
+      set best_cost 1e9
+      foreach candidate $nearby {
+        lassign $candidate net time - distance
+        set banks 0
+        foreach iterm [$net getITerms] {
+          if { [string match sram_clock_buffer* [[$iterm getInst] getName]] && $iterm != $buffer_input } {
+            incr banks
+          }
+        }
+        set cost [expr {abs($time + $tap_delay - $target) + 0.1 * $distance + 6.0 * $banks}]
+        if { ![dict exists $tried $net] && $cost < $best_cost } {
+          set best $candidate
+          set best_cost $cost
         }
       }
-      set cost [expr {abs($time + $tap_delay - $target) + 0.1 * $distance + 6.0 * $banks}]
-      if { ![dict exists $tried $net] && $cost < $best_cost } {
-        set best $candidate
-        set best_cost $cost
+      if { $best == "" } {
+        break
       }
-    }
-    if { $best == "" } {
-      break
-    }
-    lassign $best tap_net tap_arrival
-    $buffer_input disconnect
-    $buffer_input connect $tap_net
-    estimate_parasitics -placement
-    set arrival [clock_arrival $pin slow]
-    dict set tried $tap_net $arrival
-    set tap_delay [expr {$arrival - $tap_arrival}]
-    if { abs($arrival - $target) <= 8.0 } {
-      return $tap_delay
+      lassign $best tap_net tap_arrival
+      $buffer_input disconnect
+      $buffer_input connect $tap_net
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin slow]
+      dict set tried $tap_net $arrival
+      set tap_delay [expr {$arrival - $tap_arrival}]
+      if { abs($arrival - $target) <= 8.0 } {
+        return $tap_delay
+      }
     }
   }
   set tap_net [lindex [lsort -real -index 1 [lmap {net time} $tried {
@@ -202,7 +205,7 @@ foreach item $::sram_clock_pins {
 
   $clock_pin connect $root
   lassign [center [$clock_pin getBBox]] pin_x pin_y
-  set buffer [insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins $inst_name/clk] \
+  set buffer [insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins $inst_name/clk] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name sram_clock_buffer -net_name sram_clock]
   set buffer_inst [$block findInst [get_full_name $buffer]]
@@ -215,8 +218,7 @@ foreach item $::sram_clock_pins {
     dict set trees $root [tree_nets $root slow]
   }
   set target [expr {[driver_arrival $drivers slow] - $sram_lead}]
-  set nearby [taps_near [dict get $trees $root] $pin_x $pin_y]
-  set tap_delay [tune_tap $buffer_input [get_pins $inst_name/clk] $nearby $target $tap_delay]
+  set tap_delay [tune_tap $buffer_input [get_pins $inst_name/clk] [dict get $trees $root] $pin_x $pin_y $target $tap_delay]
 }
 
 set trees [dict create]
@@ -230,8 +232,7 @@ dict for {inst_name bank} $banks {
   if { ![dict exists $trees $root] } {
     dict set trees $root [tree_nets $root slow]
   }
-  set nearby [taps_near [dict get $trees $root] $pin_x $pin_y]
-  set tap_delay [tune_tap $buffer_input $pin $nearby $target $tap_delay]
+  set tap_delay [tune_tap $buffer_input $pin [dict get $trees $root] $pin_x $pin_y $target $tap_delay]
 }
 
 set taps [open $::env(REPORTS_DIR)/4_cts_sram_clock.txt w]
@@ -249,12 +250,160 @@ dict for {inst_name bank} $banks {
 }
 close $taps
 
+# GATED BRANCHES AFTER THE TAPS
+# The banks' clock buffers and their wires load the tree nets that feed them,
+# and the tree below such a net arrives later than the tree builder left it:
+# up to 45 ps late at the reference buffer's gates on the first layout at the
+# fast grade, and 31 ps at the plane writer's gate in release 1.2, which made
+# the block's port skew. Port registers must stay within 5% of the period of
+# the mean arrival. Each clock gate whose registers arrive more than 12 ps
+# after the registers' mean moves its clock input one level up the tree,
+# where the tap load is not, if that brings its registers nearer the mean.
+proc gated_clock_pins { gate } {
+  set pins {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while { $front != {} } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        } else {
+          lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+proc pins_mean { pins } {
+  set step [expr {max(1, [llength $pins] / 40)}]
+  set times {}
+  for { set i 0 } { $i < [llength $pins] } { incr i $step } {
+    set time [clock_arrival [lindex $pins $i] slow]
+    if { $time != "" } {
+      lappend times $time
+    }
+  }
+  if { $times == {} } {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+estimate_parasitics -placement
+set moved_gates 0
+foreach clock {core_clk vid_clk fabric_clk} {
+  set mean [mean_arrival $clock slow]
+  set registers [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set registers [get_full_name $pin] 1
+  }
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock_input [$inst findITerm CLK]
+    set net [$clock_input getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set pins [gated_clock_pins $inst]
+    if { $pins == {} || ![dict exists $registers [get_full_name [lindex $pins 0]]] } {
+      continue
+    }
+    set before [pins_mean $pins]
+    if { $before == "" || $before - $mean <= 12.0 } {
+      continue
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set parent "NULL"
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set parent [$iterm getNet]
+      }
+    }
+    if { $parent == "NULL" } {
+      continue
+    }
+    $clock_input disconnect
+    $clock_input connect $parent
+    estimate_parasitics -placement
+    set after [pins_mean $pins]
+    if { $after == "" || abs($after - $mean) >= abs($before - $mean) } {
+      $clock_input disconnect
+      $clock_input connect $net
+      estimate_parasitics -placement
+      set after $before
+    } else {
+      incr moved_gates
+    }
+    utl::info FLW 959 [format "%s: registers %.1f ps after the mean of %s, %.1f ps with the clock input on %s" \
+      [$inst getName] [expr {$before - $mean}] $clock [expr {$after - $mean}] [[$clock_input getNet] getName]]
+  }
+}
+utl::info FLW 966 "$moved_gates clock gates moved one level up the tree."
+
 # CONSTRAINTS WITH THE TREE
 # Both sign-off modes are read again, now that the port delays can count
 # from the tree's mean arrival. The crossings wait for routed wires.
 source [file join [file dirname [info script]] modes.tcl]
 read_modes {estimate_parasitics -placement} 1
 
+# CLOCK GATES ON PORT PATHS
+# The tree builder drives large gated branches from the DC forms of the clock
+# gate, whose enable setup is 30 to 45 ps longer than that of the plain forms
+# of the same flavour at every slew of the slow corner's tables. A gate whose
+# enable an input port drives meets it within the port's budget, less the
+# lead of the gate's clock over the registers' mean arrival, and these paths
+# bound the fast grade. Such gates take the plain form of the same flavour
+# with the nearest drive, now that the tree below them is built. Flow-wide,
+# the DC forms on the don't-use list made the tree clock the smaller gates
+# earlier still, and the same paths missed by 130 ps at global route.
+set plain_gate {ICGx2p67DC ICGx3 ICGx4DC ICGx4 ICGx5p33DC ICGx5 ICGx6p67DC ICGx5 ICGx8DC ICGx5}
+set gate_swaps {}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICGx*DC_ASAP7_75t_*"] {
+  set master [get_property $cell ref_name]
+  regexp {^(ICGx[0-9p]+DC)_ASAP7_75t_(\w+)$} $master -> form flavour
+  set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  set from_port 0
+  foreach start [get_fanin -to $enable -startpoints_only] {
+    # a port's pin has no instance part in its name
+    if { [string first / [get_full_name $start]] < 0 } {
+      set from_port 1
+      break
+    }
+  }
+  if { $from_port } {
+    set plain [dict get $plain_gate $form]_ASAP7_75t_$flavour
+    replace_cell $cell $plain
+    lappend gate_swaps "[get_full_name $cell] $master $plain"
+  }
+}
+utl::info FLW 957 "[llength $gate_swaps] clock gates on port paths take the plain form."
+foreach swap $gate_swaps {
+  puts "  $swap"
+}
+
+# The scan order follows the clock arrivals that the swaps above leave.
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # PORT BUFFERS
@@ -288,7 +437,12 @@ foreach port [$block getBTerms] {
 utl::info FLW 956 "$port_buffers_added ports got a new buffer."
 
 # TIMING REPAIR
-# The database before repair is kept for the hold-buffer record.
+# The database before repair is kept for the hold-buffer record. The
+# repairs' own settings, if the tools give any, are stored in the design
+# first, so that the global-route repair keeps them.
+if { [info exists ::env(FLOW_REPAIR_SETUP)] && $::env(FLOW_REPAIR_SETUP) != "" } {
+  source $::env(FLOW_REPAIR_SETUP)
+}
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_cts_before_repair.odb
 repair_timing_helper {*}$::env(FLOW_REPAIR_ARGS)
