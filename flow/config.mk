@@ -64,12 +64,19 @@ export MAX_ROUTING_LAYER = M7
 # estimate to extraction. It is the +6 ps that release 1.2 keeps at FF in
 # func, plus 4.9 ps, the 99th percentile of the global-route estimate's
 # optimism against sign-off's extraction on the 1.1 layout. Sign-off's goals
-# judge the worst endpoints, whose error is larger. The setup margin keeps
-# setup within 5 ps of release 1.1's +100.1 ps at SS; the flow's setup figure
-# was within 4 ps of sign-off's on two layouts.
+# judge the worst endpoints, whose error is larger. The layout is built to
+# the fast grade, and the last setup repair is at global route. Its setup
+# margin is the largest optimism of that stage's estimate against sign-off's
+# extraction over the 1,000 worst endpoints of sign-off on the first layout
+# at the fast grade (16.9 ps; 99th percentile 1.5 ps; the estimate was 11.6 ps
+# pessimistic on average), since sign-off needs every endpoint at 0 or more.
+# The earlier repairs, at placement and after the tree, aim at 0: a later
+# repair follows each, and a margin there sized cells that the later
+# estimate did not need, and cost hold buffers.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 11
-export SETUP_SLACK_MARGIN     = 100
+export SETUP_SLACK_MARGIN     = 0
+export GRT_SETUP_SLACK_MARGIN = 17
 export SKIP_REPORT_METRICS    = 1
 
 # CLOCK TREE

@@ -10,6 +10,8 @@ if { [info procs ::repair_timing_helper_stock] == "" } {
     read_modes {estimate_parasitics -global_routing} 0
     write_db $::env(RESULTS_DIR)/5_1_grt_before_repair.odb
     estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt_before_repair.spef
+    # the last setup repair aims at the margin that covers its estimate's optimism
+    set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
     ::repair_timing_helper_stock {*}$args {*}$::env(FLOW_REPAIR_ARGS)
   }
 }
