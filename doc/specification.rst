@@ -8,7 +8,8 @@ forward and a backward pass over 8x8 blocks on the core clock. For every block
 we test eight candidate vectors, refine each over ``LANES`` x 12 positions with
 an XOR-and-count lane array, and keep the cheapest position. The backward pass
 also flags occlusions against the forward field. The block is one flat level,
-``midleton_me``, in ASAP7 at 1.067 GHz.
+``midleton_me``, in ASAP7, in two speed grades on one layout: the base grade at
+1.067 GHz and the fast grade at 1.333 GHz (see "Speed grades").
 
 The ports, the record and register formats and the behaviour at resets are in
 ``interface.rst``. This note defines what a pass computes, how the engine is
@@ -131,8 +132,10 @@ Engine
 ------
 
 The engine runs on ``core_clk``. One block must take at most 128 cycles, so a
-2560 x 1600 frame (64,000 blocks) takes 8.2 M cycles (7.7 ms) a pass and both
-passes 15.4 ms of the 16.7 ms frame.
+2560 x 1600 frame (64,000 blocks) takes 8.2 M cycles a pass. In the base grade
+that is 7.7 ms a pass, and both passes take 15.4 ms of the 16.7 ms frame at
+60 Hz; in the fast grade 6.1 ms a pass, and both passes take 12.3 ms of the
+13.3 ms frame at 75 Hz.
 
 Stores
 ~~~~~~
@@ -263,6 +266,72 @@ resets and crossings). It is made as an ECO on the routed layout of
 release 1.0, which keeps every other cell, the clock tree and the pins where
 they were.
 
+Speed grades
+------------
+
+One layout serves two grades, which differ only in their clocks. The layout
+is built and repaired to the fast grade, whose constraints bind, and each
+grade is signed off on it with a configuration of its own
+(``signoff/midleton_me.toml`` for the base grade,
+``signoff/midleton_me_fast.toml`` for the fast grade). The functional
+constraints (``constraints/midleton_me_func.sdc``) are one file for both: the
+Tcl or environment variable ``SPEED_GRADE`` (``base`` or ``fast``) names the
+grade, and a file read without it stops. Shift mode is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base grade
+     - Fast grade
+   * - Panels
+     - 2560 x 1600 up to 60 Hz
+     - 2560 x 1600 up to 75 Hz
+   * - ``core_clk``
+     - 937 ps (1.067 GHz)
+     - 750 ps (1.333 GHz)
+   * - ``vid_clk``
+     - 3,749 ps (266.7 MHz)
+     - 3,000 ps (333.3 MHz), a quarter of ``core_clk``
+   * - ``fabric_clk``
+     - 2,500 ps (400 MHz)
+     - 2,500 ps (400 MHz)
+   * - Setup uncertainty
+     - 28.2 ps core, 112.5 ps video, 75 ps fabric
+     - the same absolute figures: the PLL's jitter does not shrink with its
+       period
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - Derates
+     - 0.95 / 1.05 on cells and nets; 0.90 / 1.10 on the SRAM cells
+     - the same
+   * - Port budgets outside the block
+     - plane reads 375 ps in, 330 ps ready out; vector in 420 ps; plane write
+       and vector out 470 ps; luma 1.5 ns; AHB-Lite 1.25 ns in, 1.1 ns out
+     - the same absolute figures: the adjacent controller's and the panel's
+       timing does not change with the grade
+   * - Scan ports in functional mode (40% of the chain's clock)
+     - 375 ps core, 1,500 ps video, 1,000 ps fabric
+     - 300 ps core, 1,200 ps video, 1,000 ps fabric
+   * - Crossing and raw-reset bounds (one core period)
+     - 937 ps
+     - 750 ps
+   * - Scan shift
+     - 100 MHz, 4 ns each way at the ports
+     - the same
+   * - SRAM power in power and static IR drop
+     - 2.5 mW per 256x128 bank, 1.5 mW per 256x64 bank
+     - the same
+   * - Power and IR corner
+     - SS, drop at most 2.5% per rail
+     - the same
+
+The SRAM figures are those of the fast grade's access rate: the base grade's
+2.0 mW and 1.2 mW at 1.067 GHz, scaled by 1.333 / 1.067. Sign-off charges them
+in both grades, so the base grade's power and drop are judged on the larger
+figures.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -271,13 +340,16 @@ synchronizer, because the ASAP7 scan flip-flops have no asynchronous reset.
 The fabric side's held settings set is the exception (see below): it keeps its
 value in a fabric reset and is unknown after power-up or scan until the first
 set after the reset loads it, which nothing reads before the request rises.
-Each synchronizer stretches the reset to at least 30 ns (32 core, 8 video or
-12 fabric cycles). The slowest receiver of a reset notice is the video side at
-3.749 ns, which samples a level through two flops within three of its cycles
-(11.2 ns), so a reset of the core seen by the video side clears the FIFO write
-pointer, and is seen back by the core, well inside the core's 30 ns. Without
-the stretch a two-cycle core reset (1.9 ns) can fall between two fabric or
-video edges, and the fabric side then never resends the settings.
+Each synchronizer stretches the reset to 32 core, 8 video or 12 fabric
+cycles: at least 30 ns in the base grade, and at least 24 ns in the fast
+grade, whose core and video cycles are shorter. The slowest receiver of a
+reset notice is the video side, at 3.749 ns in the base grade and 3.0 ns in
+the fast grade, which samples a level through two flops within three of its
+cycles (11.2 ns and 9.0 ns), so a reset of the core seen by the video side
+clears the FIFO write pointer, and is seen back by the core, well inside the
+core's 30 ns or 24 ns. Without the stretch a two-cycle core reset (1.9 ns, or
+1.5 ns in the fast grade) can fall between two fabric or video edges, and the
+fabric side then never resends the settings.
 
 The crossings are the luma FIFO (Gray pointers through two-flop synchronizers,
 data words qualified by them), the settings handshake from the fabric to the
@@ -372,10 +444,11 @@ Power grid
   along that length, at one point per strap width.
   ``scripts/power_feeds.py`` writes these feed points into
   ``signoff/midleton_me.feeds.toml`` from the final DEF.
-- Static IR drop is held to 2.5% of the supply on each rail, with 2.0 mW for
-  each 256x128 bank and 1.2 mW for the 256x64 bank added to the simulated
-  power of the cells. The chip level must leave its own share of drop beside
-  this block's.
+- Static IR drop is held to 2.5% of the supply on each rail, with 2.5 mW for
+  each 256x128 bank and 1.5 mW for the 256x64 bank added to the simulated
+  power of the cells: the banks' 2.0 mW and 1.2 mW at 1.067 GHz, scaled with
+  the access rate to the fast grade's 1.333 GHz (see "Speed grades"). The
+  chip level must leave its own share of drop beside this block's.
 
 Clock tree
 ----------
@@ -392,8 +465,9 @@ Clock tree
   are held to 4 ns each way.
 - In functional mode ``scan_en`` is held at 0, and ``scan_in`` and
   ``scan_out`` keep 40% of their chain's clock period outside the block, the
-  share that shift mode gives them: 375 ps of ``core_clk`` for chains 0 to 13,
-  1.5 ns of ``vid_clk`` for chain 14 and 1.0 ns of ``fabric_clk`` for chain 15,
+  share that shift mode gives them: 375 ps of ``core_clk`` for chains 0 to 13
+  (300 ps in the fast grade), 1.5 ns of ``vid_clk`` for chain 14 (1.2 ns in the
+  fast grade) and 1.0 ns of ``fabric_clk`` for chain 15,
   with a minimum of 0. The chip level must meet those budgets on the scan
   ports in both modes, because a functional-mode timing run sees the scan
   paths as ordinary port paths.
