@@ -55,7 +55,7 @@ FINAL_REPORTS := $(FLOW_REPORTS)
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: setup-classes pin-plan lef-check lef-check-demo check-macros check-macros-demo hold-report hold-report-demo hold-bare-check hold-stages cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo handoff view-check view-check-sta view-check-demo signoff ci clean
+.PHONY: sdc-grade-demo setup-classes pin-plan lef-check lef-check-demo check-macros check-macros-demo hold-report hold-report-demo hold-bare-check hold-stages cells synth equiv check-cells check-vt check-cells-demo check-vt-demo check-count check-count-demo xcheck xcheck-demo handoff view-check view-check-sta view-check-demo signoff ci clean
 
 # CELL LIST
 cells: $(CELLS_DIR)/approved.txt
@@ -316,19 +316,31 @@ hold-report-demo:
 	  echo "hold-report-demo: the report failed on the untimed chain, as expected"
 
 # HAND-OFF VIEWS
-# Routed database, GDS, abstract LEF, Liberty of both corners, netlist,
-# parasitics, the constraints of both modes, and the cell-list and Vt reports.
-HANDOFF_DIR := build/handoff
-HANDOFF_ENV  = ODB_FILE=$(FINAL_RESULTS)/6_final.odb SPEF_FILE=$(FINAL_RESULTS)/6_final.spef OUT_DIR=$(HANDOFF_DIR) \
-               HANDOFF_SETUP=$(HANDOFF_SETUP)
+# Routed database, GDS, abstract LEF, netlist, parasitics, the cell-list and
+# Vt reports, and for each speed grade (fast/ and base/) the functional
+# constraints and Liberty of both corners, each corner in a session of its
+# own; the shift views serve both grades.
+HANDOFF_DIR    := build/handoff
+HANDOFF_GRADES := fast base
+HANDOFF_ENV     = ODB_FILE=$(FINAL_RESULTS)/6_final.odb SPEF_FILE=$(FINAL_RESULTS)/6_final.spef OUT_DIR=$(HANDOFF_DIR) \
+                  HANDOFF_SETUP=$(HANDOFF_SETUP)
 
 handoff: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.v $(CELLS_DIR)/approved.txt flow/handoff_views.tcl $(HANDOFF_SETUP)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_ENV) CORNER=slow MODE=func MODE_SDC=$(FUNC_SDC) LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' \
-	  $(PNR_EXE) -no_init -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/slow.log 2>&1
-	$(HANDOFF_ENV) CORNER=fast MODE=func MODE_SDC=$(FUNC_SDC) LIB_FILES='$(FF_LIBS) $(MACRO_LIBS)' \
-	  $(PNR_EXE) -no_init -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/fast.log 2>&1
+	@for grade in $(HANDOFF_GRADES); do \
+	  mkdir -p $(HANDOFF_DIR)/$$grade; \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs='$(SS_LIBS) $(MACRO_LIBS)'; else libs='$(FF_LIBS) $(MACRO_LIBS)'; fi; \
+	    echo "hand-off views: $$grade grade, $$corner corner, log in $(HANDOFF_DIR)/$$grade/$$corner.log"; \
+	    $(HANDOFF_ENV) OUT_DIR=$(HANDOFF_DIR)/$$grade SPEED_GRADE=$$grade LIBRARY_NAME=$(TOP)_$${grade}_$$corner \
+	      CORNER=$$corner MODE=func MODE_SDC=$(FUNC_SDC) LIB_FILES="$$libs" \
+	      $(PNR_EXE) -no_init -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/$$grade/$$corner.log 2>&1 \
+	      || { tail -5 $(HANDOFF_DIR)/$$grade/$$corner.log; exit 1; }; \
+	  done; \
+	done
+	mv $(HANDOFF_DIR)/$(firstword $(HANDOFF_GRADES))/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
+	rm -f $(HANDOFF_DIR)/*/$(TOP).lef
 	mkdir -p $(HANDOFF_DIR)/shift
 	$(HANDOFF_ENV) CORNER=slow MODE=shift MODE_SDC=$(SHIFT_SDC) LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' \
 	  OUT_DIR=$(HANDOFF_DIR)/shift $(PNR_EXE) -no_init -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/shift.log 2>&1
@@ -362,11 +374,11 @@ VIEW_STA_ENV    = DEF_FILE=$(FINAL_RESULTS)/6_final.def LEF_FILES='$(FLOW_LEFS)'
 # $(call view_timing,NAME,LIBERTY,MODE,VIEW,FLAT COMMAND,FLAT SETTINGS): both sessions into $(VIEW_DIR)/NAME
 define view_timing
 	@mkdir -p $(VIEW_DIR)/$(1)
-	SESSION=flat TOP=$(TOP) $(6) LIB_FILES='$(2)' SDC_FILE=$(HANDOFF_DIR)/$(TOP)_$(3).sdc \
+	SESSION=flat TOP=$(TOP) $(6) LIB_FILES='$(2)' SDC_FILE=$(HANDOFF_DIR)/$(3).sdc \
 	  OUT_FILE=$(VIEW_DIR)/$(1)/flat.tsv $(5) -exit flow/port_timing.tcl > $(VIEW_DIR)/$(1)/flat.log 2>&1 \
 	  || { tail -5 $(VIEW_DIR)/$(1)/flat.log; exit 1; }
 	SESSION=view TOP=$(TOP) VIEW_LIB=$(4) REFERENCES=$(VIEW_DIR)/$(1)/flat.tsv \
-	  SDC_FILE=$(HANDOFF_DIR)/$(TOP)_$(3).sdc OUT_FILE=$(VIEW_DIR)/$(1)/view.tsv \
+	  SDC_FILE=$(HANDOFF_DIR)/$(3).sdc OUT_FILE=$(VIEW_DIR)/$(1)/view.tsv \
 	  $(PNR_EXE) -no_init -exit flow/port_timing.tcl > $(VIEW_DIR)/$(1)/view.log 2>&1 \
 	  || { tail -5 $(VIEW_DIR)/$(1)/view.log; exit 1; }
 endef
@@ -381,20 +393,22 @@ define view_compare
 endef
 
 view-check:
-	$(call view_timing,func_slow,$(SS_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
-	$(call view_timing,func_fast,$(FF_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
-	$(call view_timing,shift_slow,$(SS_LIBS) $(MACRO_LIBS),shift,$(HANDOFF_DIR)/$(TOP)_shift_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
-	$(call view_compare,func_slow func_fast shift_slow)
+	$(call view_timing,fast_func_slow,$(SS_LIBS) $(MACRO_LIBS),fast/$(TOP)_func,$(HANDOFF_DIR)/fast/$(TOP)_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(call view_timing,fast_func_fast,$(FF_LIBS) $(MACRO_LIBS),fast/$(TOP)_func,$(HANDOFF_DIR)/fast/$(TOP)_fast.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(call view_timing,base_func_slow,$(SS_LIBS) $(MACRO_LIBS),base/$(TOP)_func,$(HANDOFF_DIR)/base/$(TOP)_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(call view_timing,base_func_fast,$(FF_LIBS) $(MACRO_LIBS),base/$(TOP)_func,$(HANDOFF_DIR)/base/$(TOP)_fast.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(call view_timing,shift_slow,$(SS_LIBS) $(MACRO_LIBS),$(TOP)_shift,$(HANDOFF_DIR)/$(TOP)_shift_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(call view_compare,fast_func_slow fast_func_fast base_func_slow base_func_fast shift_slow)
 
 view-check-sta:
-	$(call view_timing,sta_func_slow,$(SS_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(VIEW_STA),$(VIEW_STA_ENV))
-	$(call view_timing,sta_func_fast,$(FF_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(VIEW_STA),$(VIEW_STA_ENV))
+	$(call view_timing,sta_func_slow,$(SS_LIBS) $(MACRO_LIBS),fast/$(TOP)_func,$(HANDOFF_DIR)/fast/$(TOP)_slow.lib,$(VIEW_STA),$(VIEW_STA_ENV))
+	$(call view_timing,sta_func_fast,$(FF_LIBS) $(MACRO_LIBS),fast/$(TOP)_func,$(HANDOFF_DIR)/fast/$(TOP)_fast.lib,$(VIEW_STA),$(VIEW_STA_ENV))
 	$(call view_compare,sta_func_slow sta_func_fast)
 
 # The slow view read against fast flat timing must fail on its clock-to-output arcs, a
 # table without one port must fail on that port, and one with an unreadable time must stop.
 view-check-demo:
-	$(call view_timing,demo,$(FF_LIBS) $(MACRO_LIBS),func,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
+	$(call view_timing,demo,$(FF_LIBS) $(MACRO_LIBS),fast/$(TOP)_func,$(HANDOFF_DIR)/fast/$(TOP)_slow.lib,$(VIEW_FLAT),$(VIEW_FLAT_ENV))
 	$(PYTHON) scripts/compare_views.py $(VIEW_DIR)/demo/flat.tsv $(VIEW_DIR)/demo/view.tsv --name slow_as_fast \
 	  --tolerance $(VIEW_TOLERANCE) > $(VIEW_DIR)/demo/slow_as_fast.txt; status=$$?; \
 	  grep -v '^fault' $(VIEW_DIR)/demo/slow_as_fast.txt; echo "$$(grep -c '^fault' $(VIEW_DIR)/demo/slow_as_fast.txt) fault lines"; \
@@ -484,6 +498,19 @@ check-macros-demo: $(MACRO_DEF_1_1) $(call stamp,scripts/compare_macros.py)
 	    echo "check-macros-demo: a moved bank passed"; exit 1; fi; \
 	  echo "check-macros-demo: the moved bank failed, as expected"
 
+# SPEED GRADE OF THE CONSTRAINTS
+# The functional constraints must stop when no grade or an unknown one is
+# given, before they constrain anything.
+sdc-grade-demo:
+	@mkdir -p build/demo/sdc
+	@for grade in unset bogus; do \
+	  if [ $$grade = unset ]; then env -u SPEED_GRADE tclsh $(FUNC_SDC) > build/demo/sdc/$$grade.log 2>&1; \
+	  else SPEED_GRADE=$$grade tclsh $(FUNC_SDC) > build/demo/sdc/$$grade.log 2>&1; fi; \
+	  status=$$?; head -1 build/demo/sdc/$$grade.log; \
+	  if [ $$status -eq 0 ] || ! grep -qE 'SPEED_GRADE is not set|unknown SPEED_GRADE' build/demo/sdc/$$grade.log; then \
+	    echo "sdc-grade-demo: constraints read with SPEED_GRADE $$grade did not stop on the grade"; exit 1; fi; \
+	done; echo "sdc-grade-demo: both reads stopped on the grade, as expected"
+
 # CONTINUOUS INTEGRATION
 SIGNOFF     := signoff
 # One configuration for each speed grade, on the same layout: the base grade
@@ -505,7 +532,7 @@ ci:
 	$(MAKE) check-floorplan check-count
 	$(MAKE) check-cells check-vt NETLIST=$(PLACED_DEF)
 	$(MAKE) xcheck xcheck-demo
-	$(MAKE) check-cells-demo check-vt-demo check-count-demo check-floorplan-demo hold-report-demo
+	$(MAKE) check-cells-demo check-vt-demo check-count-demo check-floorplan-demo hold-report-demo sdc-grade-demo
 	$(MAKE) eco eco-points-demo final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_V) SCAN_CHAINS=$(FLOW_REPORTS)/scan_chains_cts.txt
 	$(MAKE) check-macros check-macros-demo

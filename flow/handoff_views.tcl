@@ -22,7 +22,13 @@ read_sdc $::env(MODE_SDC)
 source $::env(HANDOFF_SETUP)
 set out $::env(OUT_DIR)
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$::env(CORNER) $out/${design}_$::env(CORNER).lib
+# The library's name: LIBRARY_NAME where the caller gives one (a speed grade's
+# functional views), else the design and the corner.
+set library ${design}_$::env(CORNER)
+if {[info exists ::env(LIBRARY_NAME)] && $::env(LIBRARY_NAME) ne ""} {
+  set library $::env(LIBRARY_NAME)
+}
+write_timing_model -library_name $library $out/${design}_$::env(CORNER).lib
 
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
