@@ -28,3 +28,8 @@ vars = { SPEED_GRADE = "fast" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/midleton_me_shift.sdc"]
+
+# The workload runs the bench at the grade's core period (the bench's
+# +period_ns); the video and fabric clocks stay at the bench's slower periods.
+[power]
+workload = "test=workload +period_ns=0.75"
