@@ -537,3 +537,179 @@ taps, fill and decap; area is standard-cell area.
      - 7,699
      - 48,689
      - ``23_release.rst``
+   * - 74
+     - 44401d9
+     - fast grade measurement: release 1.2 flow and RTL at SPEED_GRADE=fast, setup margin 0, to GDS; sign-off slack, clocks, electrical, sdc: setup -21.4 and port skew 42.2 ps fail
+     - -21.4 sign-off
+     - -34.4 sign-off
+     - +9.6 sign-off
+     - n/a
+     - n/a
+     - 7,514
+     - 46,608
+     - ``24_fast_grade.rst``
+   * - 75
+     - before 5fab62e
+     - global route, bank tap buffers beside the tree net's driver
+     - -21.9
+     - -46.7
+     - +11.0
+     - n/a
+     - n/a
+     - 7,515
+     - 46,501
+     - ``24_fast_grade.rst``
+   * - 76
+     - before 5fab62e
+     - global route, run 75 with the gates' DC forms on the flow's don't-use list (first try stopped at the scan reorder)
+     - -130.0
+     - -426.6
+     - +11.0
+     - n/a
+     - n/a
+     - 7,496
+     - 46,671
+     - ``24_fast_grade.rst``
+   * - 77
+     - before 5fab62e
+     - global route, run 75 with BUFx12 bank taps
+     - -62.5
+     - -677.3
+     - +11.0
+     - n/a
+     - n/a
+     - 7,514
+     - 46,703
+     - ``24_fast_grade.rst``
+   * - 78
+     - before 5fab62e
+     - global route, run 77 with plain gates on port paths and setup margin 17: bank leads -71 to +128 ps, 2,994 hold buffers
+     - -15.9
+     - -15.9
+     - +11.0
+     - n/a
+     - n/a
+     - 7,650
+     - 48,557
+     - ``24_fast_grade.rst``
+   * - 79
+     - before 5fab62e
+     - global route, taps measured on the 12 nearest nets, margin 17: 2,981 hold buffers
+     - -24.3
+     - -25.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 48,431
+     - ``24_fast_grade.rst``
+   * - 80
+     - before 5fab62e
+     - global route, run 79 at margin 0: 1,663 hold buffers
+     - -4.9
+     - -4.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,776
+     - ``24_fast_grade.rst``
+   * - 81
+     - before 5fab62e
+     - global route, taps foretold over all tree nets and measured, margin 17: 2,239 hold buffers
+     - -30.2
+     - -33.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 47,715
+     - ``24_fast_grade.rst``
+   * - 82
+     - before 5fab62e
+     - global route, run 81 at margin 0: 1,664 hold buffers
+     - -5.7
+     - -9.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,775
+     - ``24_fast_grade.rst``
+   * - 83
+     - before 5fab62e
+     - global route, taps beside the banks on BUFx12, late gates moved up the tree, plain gates, margin 17: 1,476 hold buffers
+     - -20.9
+     - -20.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,866
+     - ``24_fast_grade.rst``
+   * - 84
+     - before 5fab62e
+     - global route, run 83 at margin 0 (repair stopped early): 1,230 hold buffers
+     - -62.5
+     - -1,394.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,437
+     - ``24_fast_grade.rst``
+   * - 85
+     - before 5fab62e
+     - global route, run 83 with the repair's own settings (area price, ends within reach): 1,534 hold buffers
+     - -18.5
+     - -18.5
+     - n/a
+     - n/a
+     - n/a
+     - 7,527
+     - 46,973
+     - ``24_fast_grade.rst``
+   * - 86
+     - before 5fab62e
+     - global route, run 85 with the widening tap search: 1,792 hold buffers
+     - -48.7
+     - -69.6
+     - n/a
+     - n/a
+     - n/a
+     - 7,604
+     - 47,119
+     - ``24_fast_grade.rst``
+   * - 87
+     - before 5fab62e
+     - GDS, run 86 with the port-path gates split; sign-off equiv, rtl, structure, clocks pass, slack fails
+     - -11.9 sign-off
+     - -32.6 sign-off
+     - +10.4
+     - n/a
+     - n/a
+     - 7,681
+     - 46,524
+     - ``24_fast_grade.rst``
+   * - 88
+     - before 5fab62e
+     - GDS, run 87 with the setup margin at global route only and the cell swaps before the scan reorder; sign-off slack and clocks pass
+     - +1.3 sign-off
+     - 0
+     - +7.1 sign-off
+     - n/a
+     - n/a
+     - 7,581
+     - 47,030
+     - ``24_fast_grade.rst``
+   * - 89
+     - 478adfd
+     - GDS, run 88's files rebuilt in the main build folder: final DEF byte-identical to run 88's
+     - +4.1
+     - 0
+     - +11.07
+     - n/a
+     - n/a
+     - 7,581
+     - 47,030
+     - ``24_fast_grade.rst``
