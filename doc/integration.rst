@@ -2,15 +2,19 @@ Integration notes
 =================
 
 Midleton-ME is delivered as one hard block, ``midleton_me``, on a die of
-283.043 x 190.038 um. ``make handoff`` writes its views from the final layout
-into ``build/handoff``, and ``make view-check`` reads the timing views back
+283.043 x 190.038 um, in two speed grades on one layout: the base grade
+(``core_clk`` 1.067 GHz) and the fast grade (``core_clk`` 1.333 GHz), whose
+clocks, budgets and conditions the specification gives ("Speed grades").
+``make handoff`` writes the views of both grades from the final layout into
+``build/handoff``, and ``make view-check`` reads the timing views back
 against flat timing of that layout. The figures below are those of the
-release 1.2 layout, run 72, and of its view check (run record
-*Release 1.2*), unless a figure names another run. Release 1.2 is a new
-layout of the 1.1 RTL in the 1.1 outline, with the pins, macro placement and
-abstract LEF of release 1.1, so the block's footprint at the chip level is
-unchanged, while its timing and power figures are new. These notes cover what each
-view stands for and what the chip level must add around the block.
+release 1.3 layout, from run 90 (the record run of the release content, whose
+layout the release run repeats), unless a figure names another run.
+Release 1.3 is a new layout of the 1.1 RTL in the 1.1 outline, with the pins,
+macro placement and abstract LEF of release 1.1, so the block's footprint at
+the chip level is unchanged, while its timing and power figures are new.
+These notes cover what each view stands for and what the chip level must add
+around the block.
 
 Hand-off views
 --------------
@@ -33,21 +37,23 @@ Hand-off views
      - abstract of the routed block, occupied layers blocked whole
      - pins on M4 and M5, the M9 straps as pins of ``VDD`` and ``VSS``
      - antenna figures of the pins
-   * - functional model, slow
-     - ``midleton_me_slow.lib``
+   * - functional models, slow
+     - ``fast/midleton_me_slow.lib``, ``base/midleton_me_slow.lib``
      - timing model of the routed block with its SPEF, in a session with only
-       the SS cell libraries loaded, from the functional constraints with
-       ideal inputs
-     - SS, 0.63 V, 100 C, functional mode
+       the SS cell libraries loaded, from the grade's functional constraints
+       with ideal inputs; libraries ``midleton_me_fast_slow`` and
+       ``midleton_me_base_slow``
+     - SS, 0.63 V, 100 C, functional mode of each grade
      - see `Using the timing models`_
-   * - functional model, fast
-     - ``midleton_me_fast.lib``
+   * - functional models, fast
+     - ``fast/midleton_me_fast.lib``, ``base/midleton_me_fast.lib``
      - as above with only the FF libraries loaded
-     - FF, 0.77 V, 0 C, functional mode
+     - FF, 0.77 V, 0 C, functional mode of each grade
      - as above
    * - shift model
      - ``midleton_me_shift_slow.lib``
-     - as the slow model, from the shift constraints
+     - as the slow models, from the shift constraints, which are the same in
+       both grades
      - SS, shift mode
      - as above
    * - netlist, parasitics
@@ -56,29 +62,32 @@ Hand-off views
      - flat timing of the chip
      -
    * - constraints
-     - ``midleton_me_func.sdc``, ``midleton_me_shift.sdc``
-     - the constraints of each mode as the slow session applied them, port
-       delays with their reference registers
+     - ``fast/midleton_me_func.sdc``, ``base/midleton_me_func.sdc``,
+       ``midleton_me_shift.sdc``
+     - the constraints of each grade's functional mode and of shift mode as
+       the slow session applied them, port delays with their reference
+       registers
      - flat timing of the chip
      -
    * - cell list, Vt report
      - ``approved_cells.txt``, ``cell_list_report.txt``, ``vt_report.txt``
      - the approved list and the checks of the final DEF against it
-     - 0 of 46,497 instances off the list, 6.37% SLVT
+     - 0 of 47,030 instances off the list, 11.06% SLVT
      -
 
 The SRAMs have a typical Liberty view only, which every corner uses with
 twice the cell derate (0.90 early, 1.10 late). Every figure that rests on a
 path through an SRAM is therefore an estimate, in the models and in flat
 timing alike. No port's worst path in the view check starts or ends at an
-SRAM, but the minimum periods on the clock pins of the models (830.7 ps for
-``core_clk`` at SS) include such paths.
+SRAM, but the minimum periods on the clock pins of the models (714.9 ps for
+``core_clk`` at SS in both grades' models) include such paths.
 
 Using the timing models
 -----------------------
 
 Each model was written in a session with one corner loaded, and read back
-within 0.84 ps of flat timing of the block at every judged port. Its use at
+within 0.84 ps of flat timing of the block at every judged port, in both
+grades (``make view-check``, five views, run 90). Its use at
 the chip level needs the following.
 
 - **Derates.** The setup and hold arcs of the inputs already hold the block's
@@ -103,20 +112,21 @@ the chip level needs the following.
        - SS, early to late
        - FF, early to late
      * - ``core_clk``
-       - ``u_core.u_ref_path.u_aligner.g_stage[6].g_row.value[43]``
-       - 216.0 to 253.4 ps
-       - 132.7 to 155.6 ps
+       - ``u_core.u_search.g_lane[1].u_lane.key[3]``
+       - 206.9 to 240.1 ps
+       - 131.3 to 151.3 ps
      * - ``vid_clk``
-       - ``u_luma_fifo.g_entry[1].word[41]``
-       - 210.8 to 246.6 ps
-       - 135.1 to 156.9 ps
+       - ``u_luma_fifo.g_entry[7].word[7]``
+       - 208.8 to 245.8 ps
+       - 128.6 to 149.6 ps
      * - ``fabric_clk``
-       - ``u_regs.penalty_lo[12]``
-       - 219.2 to 257.5 ps
-       - 135.1 to 156.7 ps
+       - ``u_regs.penalty_hi[23]``
+       - 213.2 to 250.4 ps
+       - 130.2 to 151.6 ps
 
-  Sign-off picks its own reference registers, and its report for run 72
-  gives 245.6, 238.9 and 248.0 ps for them at SS.
+  The reference registers and their arrivals are the same in both grades.
+  Sign-off picks its own reference registers, and its report for run 90
+  gives a ``core_clk`` mean of 235.9 ps at SS.
 - **Output slack.** The router's flat timing credits the clock path that the
   launching register shares with the reference register, up to 12 ps on the
   core outputs, 37 ps on the AHB outputs and 28 ps on the scan outputs at SS
@@ -132,7 +142,8 @@ Ports
 -----
 
 In functional mode the budgets are the share of the period spent outside the
-block, as maxima, with minima of 0:
+block, as maxima, with minima of 0. They are the same absolute figures in
+both grades, but for the scan ports, which keep 40% of the grade's period:
 
 .. list-table::
    :header-rows: 1
@@ -155,16 +166,16 @@ block, as maxima, with minima of 0:
      - 470 ps
    * - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
-     - 375 ps
-     - 375 ps
+     - 375 ps (base), 300 ps (fast)
+     - 375 ps (base), 300 ps (fast)
    * - ``luma_*``
      - ``vid_clk``
      - 1500 ps
      -
    * - ``scan_in[14]``, ``scan_out[14]``
      - ``vid_clk``
-     - 1500 ps
-     - 1500 ps
+     - 1500 ps (base), 1200 ps (fast)
+     - 1500 ps (base), 1200 ps (fast)
    * - ``ahb_*``
      - ``fabric_clk``
      - 1250 ps
@@ -180,7 +191,8 @@ phase and every port gets 4 ns each way. ``scan_en`` is held at 0 by case
 analysis in functional mode and at 1 in shift mode, so neither mode times it.
 The chip must hold it low in functional mode.
 
-With these budgets the models read, at the worst port (resets aside):
+With these budgets the models read, at the worst port (resets aside), in
+``make view-check`` of run 90:
 
 .. list-table::
    :header-rows: 1
@@ -190,46 +202,66 @@ With these budgets the models read, at the worst port (resets aside):
      - Input hold
      - Output setup
      - Output hold
-   * - functional, SS
-     - +141.3 ps (``cur_rd_valid``)
-     - +11.6 ps (``plane_wr_ready``)
-     - +108.8 ps (``vec_out_valid``)
-     - +76.5 ps (``vec_out_data[42]``)
-   * - functional, FF
-     - +261.0 ps (``vec_out_ready``)
-     - +2.0 ps (``scan_in[12]``)
-     - +253.1 ps (``vec_out_valid``)
-     - +33.1 ps (``scan_out[11]``)
+   * - fast grade, SS
+     - +15.6 ps (``vec_out_ready``)
+     - +15.1 ps (``scan_in[4]``)
+     - +11.6 ps (``vec_out_valid``)
+     - +41.1 ps (``plane_wr_data[80]``)
+   * - fast grade, FF
+     - +105.1 ps (``vec_out_ready``)
+     - +4.2 ps (``scan_in[4]``)
+     - +120.4 ps (``vec_out_valid``)
+     - +17.2 ps (``plane_wr_data[80]``)
+   * - base grade, SS
+     - +202.6 ps (``vec_out_ready``)
+     - +15.1 ps (``scan_in[4]``)
+     - +198.6 ps (``vec_out_valid``)
+     - +41.1 ps (``plane_wr_data[80]``)
+   * - base grade, FF
+     - +292.1 ps (``vec_out_ready``)
+     - +4.2 ps (``scan_in[4]``)
+     - +307.4 ps (``vec_out_valid``)
+     - +17.2 ps (``plane_wr_data[80]``)
+
+In the fast grade the inputs into the block's clock-gate enables
+(``vec_out_ready``, ``cur_rd_valid``, ``plane_wr_ready``) and the valid
+outputs keep the least setup: sign-off read +1.3 ps at SS inside the block on
+``vec_out_ready``'s paths, where the router's flat timing, and so the model,
+credits a little more of the clock path. The chip level must deliver these
+inputs within their budgets exactly; they have no slack to lend.
 
 Hold margin
 -----------
 
-Inside the block the worst hold slack at sign-off was +9.7 ps at FF in both
-modes (run 72), on a scan hop of the luma FIFO. Sign-off's goals hold it at
-+6 ps or more in functional mode and +2.4 ps or more in shift mode. Flat
+Inside the block the worst hold slack at sign-off was +7.1 ps at FF in both
+modes (run 90); hold does not depend on the grade. Sign-off's goals hold it
+at +6 ps or more in functional mode and +2.4 ps or more in shift mode. Flat
 timing of a chip with the block's netlist and SPEF may read hold inside the
 block 4 to 6 ps worse than the block alone, so the chip level must run flat
-hold at FF and expect 3.7 to 5.7 ps there. At the ports, the FF model gives
-``scan_in[12]`` only +2.0 ps of hold with an ideal driver, so the chip's
-earliest arrival there, its driver included, may come at most 2.0 ps before
-the reference arrival. The functional inputs keep more: ``plane_wr_ready``
-has +11.6 ps in the SS model.
+hold at FF and expect 1.1 to 3.1 ps there. At the ports, the FF models give
+``scan_in[4]`` only +4.2 ps of hold with an ideal driver, so the chip's
+earliest arrival there, its driver included, may come at most 4.2 ps before
+the reference arrival.
 
 Clocks and resets
 -----------------
 
-- ``core_clk`` runs at 1.067 GHz (937 ps), ``vid_clk`` at 266.7 MHz (3749 ps)
-  and ``fabric_clk`` at 400 MHz (2500 ps). The three are asynchronous to each
-  other, and every crossing inside the block is synchronized.
+- In the base grade ``core_clk`` runs at 1.067 GHz (937 ps) and ``vid_clk``
+  at 266.7 MHz (3749 ps); in the fast grade at 1.333 GHz (750 ps) and
+  333.3 MHz (3000 ps). ``fabric_clk`` runs at 400 MHz (2500 ps) in both. The
+  three are asynchronous to each other, and every crossing inside the block
+  is synchronized. The chip applies the grade's constraints from ``base/`` or
+  ``fast/``, or ``constraints/midleton_me_func.sdc`` with ``SPEED_GRADE`` set.
 - Every register but the held settings set of the fabric side, which
   nothing reads before it is loaded, has a synchronous reset from a two-flop
   synchronizer, so every clock must run while its reset is low. A reset that reaches a domain
-  holds it for at least 30 ns. A pulse on a reset port shorter than one clock
+  holds it for at least 30 ns in the base grade and 24 ns in the fast grade. A pulse on a reset port shorter than one clock
   period may be missed and then resets nothing.
 - The raw resets are asynchronous. The block's constraints give each one core
-  period (937 ps) from its port to the first synchronizer stage and no hold
-  check, and the block uses 387 ps of it on ``core_rst_n``, 377 ps on
-  ``vid_rst_n`` and 387 ps on ``fabric_rst_n`` at SS. The models time the
+  period (937 ps in the base grade, 750 ps in the fast grade) from its port
+  to the first synchronizer stage and no hold check, and the block uses
+  382 ps of it on ``core_rst_n``, 372 ps on ``vid_rst_n`` and 375 ps on
+  ``fabric_rst_n`` at SS (the flow's extraction of run 90). The models time the
   resets against their clocks instead, with setup and hold arcs. The chip
   level should set these false, as the block's constraints do for hold.
 - In shift mode the tester drives the three clocks in phase at 100 MHz.
@@ -240,14 +272,18 @@ Power
 Static IR drop has one budget of 2.5% of the supply on each rail, from the
 chip's supply to every cell, at the slow corner (SS, 0.63 V, 100 C), where
 every target of the specification is set. Sign-off measures the block's part
-from ideal supplies at its bump pads, on the workload run at that corner:
-1.46% on VDD (9.19 mV, at current bank 0) and 1.44% on VSS (9.06 mV, at the
-field bank) in run 72. The chip level therefore has 1.04% on VDD and 1.06%
-on VSS (6.6 and 6.7 mV at 0.63 V) for the package, the bumps and everything
-above the block's M9. Release 1.1 left the chip level 0.06% on VDD at SS
-(2.44% in the block, run 73), which its notes, measured at TT, gave as
-0.52%. The block drew 82.8 mW at
-SS at sign-off, 65.2 mW of it in the 13 SRAMs and 2.0 mW of leakage.
+from ideal supplies at its bump pads, on the workload run at that corner and
+at the grade's core period, with each 256x128 bank charged 2.5 mW and the
+256x64 bank 1.5 mW in both grades: the banks' 2.0 and 1.2 mW at 1.067 GHz,
+scaled with the access rate to 1.333 GHz (release 1.2 charged 2.0 and
+1.2 mW). In run 90 the fast grade drew 104.8 mW at SS, 81.2 mW of it in the
+13 SRAMs and 2.2 mW of leakage, and dropped 1.81% on VDD (11.4 mV, at current
+bank 0) and 1.79% on VSS (11.3 mV, at the field bank). The base grade drew
+90.6 mW (71.6 mW of it in the SRAMs) and dropped 1.60% on VDD and 1.58% on VSS. The chip level
+therefore has 0.69% on VDD and 0.71% on VSS (4.3 and 4.5 mV at 0.63 V) for
+the package, the bumps and everything above the block's M9, the fast grade's
+share, which serves both. Release 1.2 left it 1.04% on VDD at SS with the
+SRAMs at 2.0 and 1.2 mW.
 
 The block's grid ends in M9 straps 2 um wide at a 10.8 um pitch, north to
 south, over M8 straps east to west. Its drop assumes this bump plan, in the
