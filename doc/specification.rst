@@ -458,7 +458,20 @@ Clock tree
 - The SRAM clock pins are taken off the tree before it is built and fed from
   taps of their own after it, so that each bank is clocked ahead of the
   registers that drive it. That meets most of the 50 ps SRAM hold without
-  delay cells, which the approved list lacks.
+  delay cells, which the approved list lacks. Each tap is a ``BUFx12`` beside
+  the bank, which loads the tree half as much as a ``BUFx12f``, and the
+  search for its tree net widens from 80 um to 160 and 400 um until a net
+  brings the bank within 8 ps of its aim.
+- The taps still load the tree nets that feed them. Each clock gate whose
+  registers then arrive more than 12 ps after the clock's mean moves its
+  clock input one level up the tree, if that brings them nearer the mean, so
+  that port registers stay within 5% of the period of the mean arrival.
+- A clock gate whose enable an input port drives is split before the tree
+  into copies of the same cell, enable and test enable, each clocking at most
+  32 registers that lie together. Its clock then leads its registers by a
+  small subtree, not by one of 70 to 134 registers, which the port's budget
+  could not give in the fast grade. After the tree such gates take the plain
+  cell form (the ``DC`` forms need 30 to 45 ps more enable setup).
 - In shift mode the three clocks run in phase, so the fabric and video roots
   are padded to the core tree's mean arrival.
 - ``scan_en`` is buffered and timed like data, and the scan ports in shift mode

@@ -713,3 +713,25 @@ taps, fill and decap; area is standard-cell area.
      - 7,581
      - 47,030
      - ``24_fast_grade.rst``
+   * - 90
+     - 4ebcfca (content)
+     - release 1.3 layout to GDS, own scripts and whole sign-off of both grades with ``--record``: base SIGNOFF PASS; fast failed power and IR (workload period), then ``--only power,ir --record`` passed after a93b820
+     - +1.3 sign-off (fast), +188.3 (base)
+     - 0
+     - +7.1 sign-off
+     - n/a
+     - 0 sign-off
+     - 7,581
+     - 47,030
+     - ``25_release.rst``
+   * - 91
+     - 4ebcfca
+     - release 1.3: 1.1 layout rebuilt, 1.3 layout, ``make signoff SIGNOFF_ARGS=--release`` for both grades from an empty build folder, hand-off views of both grades and their checks, hold report, setup classes; SIGNOFF PASS for each grade
+     - +1.3 sign-off (fast), +188.3 (base)
+     - 0
+     - +7.1 sign-off
+     - n/a
+     - 0 sign-off
+     - 7,581
+     - 47,030
+     - ``25_release.rst``

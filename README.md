@@ -5,50 +5,138 @@ converter. A 10-bit luma stream is reduced to its top two Gray-coded bit
 planes and written to frame memory. Each frame then gets a forward and a
 backward pass over 8x8 blocks: eight candidate vectors a block, each refined
 over 34 x 12 positions by an XOR-and-count lane array, with occlusion flags in
-the backward pass. It is one flat ASAP7 block, `midleton_me`, with a 1.067 GHz
-core clock, 13 SRAM macros and full scan.
+the backward pass. It is one flat ASAP7 block, `midleton_me`, with 13 SRAM
+macros and full scan, in two speed grades on one layout: the base grade with
+a 1.067 GHz core clock for 2560 x 1600 panels up to 60 Hz, and the fast grade
+with a 1.333 GHz core clock for the same panels up to 75 Hz.
 
 ![Routed layout](doc/images/midleton_me_routed.png)
 
-Release 1.2 of the block is **signed off** at commit 01824bf. It is a new
-layout of the unchanged 1.1 RTL in the 1.1 outline, with the pins, macro
-placement and abstract LEF of 1.1, made to take out the hold buffers that
-served no check (see Release 1.2 below). The release run (run 72), from a
-clean clone of that commit with an empty build folder, rebuilt the 1.1 layout
-(the 1.0 layout from its commit and the 1.1 ECO on it) for comparison, built
-the new layout, and ended SIGNOFF PASS
-under `make signoff` and again under
-`signoff run signoff/midleton_me.toml --release`, with `[frozen]` holding the
-pins, pin order and outline of 1.1, the goals of the release met, and every
-own script of `make signoff` passing. `signoff/pending` is empty. The outline
-is frozen at `LANES` = 34 (see `doc/specification.rst`). The hand-off views
+Release 1.3 of the block is **signed off** at commit 4ebcfca, in both grades.
+It is a new layout of the unchanged 1.1 RTL in the 1.1 outline, with the pins,
+macro placement and abstract LEF of 1.1, built to the fast grade's
+constraints (see Release 1.3 below). The release run (run 91), from a clean
+clone of that commit with an empty build folder, rebuilt the 1.1 layout for
+comparison, built the new layout, and ended SIGNOFF PASS under
+`make signoff SIGNOFF_ARGS=--release` for the fast grade
+(`signoff/midleton_me_fast.toml`) and for the base grade
+(`signoff/midleton_me.toml`), with `[frozen]` holding the pins, pin order and
+outline of 1.1, the goals of each grade met, and every own script of
+`make signoff` passing. `signoff/pending` is empty. The outline is frozen at
+`LANES` = 34 (see `doc/specification.rst`). The hand-off views of both grades
 come from the same build by `make handoff` (see `doc/integration.rst`).
 
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst`, at the commit given.
-"Release" is run 72 at 01824bf, release 1.2 (`runs/23_release.rst`).
+"Release" is run 91 at 4ebcfca, release 1.3 (`runs/25_release.rst`); both
+grades are signed off on the same layout, so the layout's figures are one.
 
-| Target | Required | Measured | Run |
+| Target | Required | Fast grade, 1.333 GHz | Base grade, 1.067 GHz | Run |
+|---|---|---|---|---|
+| Core clock, slow corner | 0.750 ns (fast), 0.937 ns (base); 28.2 ps setup uncertainty, 5% OCV | setup slack +1.3 ps at SS, +67.5 ps at TT, +100.2 ps at FF (sign-off, extracted) | setup slack +188.3 ps at SS | release |
+| Hold, fast corner | 8 ps uncertainty; goals +6 ps func, +2.4 ps shift | +7.1 ps in both modes | +7.1 ps in both modes | release |
+| Core period goal | at most 0.750 ns in the fast grade | 0.750 ns (sign-off goal) | n/a | release |
+| Port budgets | the specification's absolute figures in both grades, scan ports 40% of the grade's period | met in both modes at every corner | met in both modes at every corner | release |
+| Port skew, core clock | 5% of the period | 31.1 ps (limit 37.5) | 31.1 ps (limit 46.9) | release |
+| Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | 96 | release |
+| Left-neighbour loop | at most 16 cycles | 13 cycles (`STATUS.LOOP_MAX`), RTL unchanged | 13 | bench, fab7b4e |
+| Placed instances | about 48,000 | 47,030, 1,371 of them hold buffers | same layout | release |
+| Hold buffers | at most 1,500 | 1,371, classed by `make hold-report` | same layout | release |
+| Die area | at most 53,789 um2 | 53,788.9 um2 (283.043 x 190.038 um) | same layout | release |
+| Cell list | no off-list instance | 0 of 47,030 | same layout | release |
+| SLVT share | at most 32% | 11.06% | same layout | release |
+| Starting utilization | 46% in a 3:2 core | 47.5% at the floorplan, core 278.96 x 185.76 um (1.502:1), frozen | same layout | release |
+| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check and sign-off | same layout | release |
+| Static IR drop | 2.5% per rail at the bump feeds, at SS, SRAMs at 2.5 and 1.5 mW | 1.81% VDD, 1.79% VSS | 1.60% VDD, 1.58% VSS | release |
+| Power | recorded, at SS | 104.8 mW, 81.2 mW of it in the SRAMs, 2.20 mW leakage | 90.6 mW | release |
+| DRC and LVS | clean | 0 DRC violations in the sampled windows, LVS clean | same layout | release |
+| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 95% (control) on the default draw | same RTL | release; other draws `runs/10_mutant_draws.rst` |
+
+## Release 1.3
+
+Signed off at 4ebcfca by run 91 (`runs/25_release.rst`), in both speed grades
+on one layout. Release 1.3 adds the fast grade: `core_clk` at 750 ps
+(1.333 GHz), `vid_clk` at 3,000 ps, `fabric_clk` unchanged, with the base
+grade's absolute uncertainties, derates and port budgets (specification,
+"Speed grades"). The RTL is unchanged. What changed, and why
+(`runs/24_fast_grade.rst`):
+
+- One functional SDC serves both grades through `SPEED_GRADE`; each grade has
+  its own sign-off configuration. Synthesis and the layout run at the fast
+  grade; the 1.1 ECO is rebuilt from a base-grade synthesis, byte-identical to
+  1.1's. The locked limits now charge the SRAMs 2.5 and 1.5 mW, their power at
+  the fast access rate, in both grades.
+- Measured first (run 74, the 1.2 flow at the fast grade): every internal
+  class of paths (SRAM reads, aligner, lanes, minimum tree, candidate loop)
+  closed in the layout, so the RTL stays frozen. Input ports into clock-gate
+  enables failed setup by 21.4 ps, and port skew failed (42.2 ps against
+  37.5 ps).
+- Port skew, and release 1.2's rise of port and clock skew: the banks' clock
+  taps load the tree nets that also clock registers and gates, and the
+  branches below arrived up to 45 ps late. Taps now use BUFx12 (half the
+  input load) with a search that widens until a tap comes within 8 ps, and
+  each gate whose registers the taps made more than 12 ps late moves one
+  level up the tree.
+- Ports into gate enables: a gate clocks its registers through a subtree of
+  its own, so its clock leads the registers by that subtree, and the DC
+  forms of the gate need 30 to 45 ps more enable setup. The gates on input
+  port paths are split before the tree into copies of at most 32 registers,
+  and take the plain form after it.
+- The setup margin is derived from the global-route estimate against
+  sign-off's extraction on run 74 (largest optimism over the 1,000 worst
+  endpoints, 16.9 ps): 17 ps at the global-route repair, 0 before it. The
+  repair settings of the place-and-route tool price area low against period
+  in the frozen outline (`tools/repair_setup.tcl`).
+- The hold recovery of 1.2 is kept: 1,371 hold buffers, no padding.
+
+| Figure | Release 1.2 (run 72), base grade | Release 1.3 (run 91), fast grade | Release 1.3, base grade |
 |---|---|---|---|
-| Core clock, slow corner | 0.937 ns, 3% uncertainty, 5% OCV | setup slack +108.4 ps (sign-off, extracted) | release |
-| Hold, fast corner | 8 ps uncertainty | hold slack +9.7 ps in both modes (a luma FIFO scan hop) | release |
-| Release 1.2 goals | hold at FF +6 ps func and +2.4 ps shift; setup at SS within 5 ps of 1.1's +100.1 ps | met (sign-off goals) | release |
-| Port budgets | as the specification gives, scan ports 40% in functional mode | met in both modes at every corner | release |
-| Throughput | at most 128 cycles a block | 96 cycles a block (bench `workload`) | release |
-| Timing at placement | within 5% of the period | worst slack -3.5 ps (ideal clocks) | run 12, 9ad08ee |
-| Left-neighbour loop | at most 16 cycles | 13 cycles (`STATUS.LOOP_MAX`) | bench, fab7b4e |
-| Placed instances | about 48,000 | 46,497 at `LANES` = 34, 1,231 of them hold buffers (the plan's 48,000 held about 1,500) | release |
-| Hold buffers | at most 1,500 (release 1.2) | 1,231, classed by `make hold-report` | release |
-| Die area | at most 53,789 um2 | 53,788.9 um2 (283.043 x 190.038 um) | release |
-| Cell list | no off-list instance | 0 of 46,497 | release |
-| SLVT share | at most 32% | 6.37% | release |
-| Starting utilization | 46% in a 3:2 core | 47.5% at the floorplan, core 278.96 x 185.76 um (1.502:1), frozen | release |
-| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check and sign-off | release |
-| Static IR drop | 2.5% per rail at the bump feeds, at SS | 1.46% VDD, 1.44% VSS | release |
-| Power | recorded, at SS | 82.8 mW, 65.2 mW of it in the SRAMs, 2.0 mW leakage | release |
-| DRC and LVS | clean | 0 DRC violations in the sampled windows, LVS clean | release |
-| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100% and 95% (control) on the default draw; on the 1.1 RTL also 96.7% and 95% (seed 1), 86.7% and 90% (seed 2), 90% and 80% (seed 3) | release; other draws `runs/10_mutant_draws.rst` |
+| Setup at SS, TT, FF (func) | +108.4, +199.1, +244.9 ps | +1.3, +67.5, +100.2 ps | +188.3, +254.5, +287.2 ps |
+| Setup at SS (shift) | +4.894 ns | +5.095 ns | same |
+| Hold at FF, func and shift | +9.7, +9.7 ps | +7.1, +7.1 ps | same layout |
+| Hold buffers | 1,231 | 1,371 | same layout |
+| Placed cells, cell area | 46,497, 7,475.0 um2 | 47,030, 7,580.6 um2 | same layout |
+| SLVT share | 6.37% | 11.06% | same layout |
+| Power at SS, leakage | 82.8 mW, 2.01 mW (SRAMs at 2.0 and 1.2 mW) | 104.8 mW, 2.20 mW | 90.6 mW, 2.20 mW |
+| Static IR drop at SS, VDD and VSS | 1.46%, 1.44% | 1.81%, 1.79% | 1.60%, 1.58% |
+| Clock skew, port skew | 44.9, 36.2 ps | 50.9, 31.1 ps | 50.9, 31.1 ps |
+| Wire length | 441.6 mm | 443.4 mm | same layout |
+
+Carried from 1.2, and where each stands:
+
+- Clock-skew and port-skew rise: traced to the bank taps' load on the tree
+  (above). Port skew is 31.1 ps. The clock-skew figure rose further, to
+  50.9 ps: the split gates' copies arrive up to 19 ps before the mean
+  and the moved gates up to 30 ps after it. Listed; its setup cost is inside
+  the signed-off slack.
+- SLVT and leakage rise: the fast grade's repairs took SLVT to 11.06%, by
+  path, not by a blanket swap; on the 300 worst paths SLVT is 92% of the
+  cells of port inputs, 76% of the candidate loop's, 31% of the aligner's
+  and 8% of the lanes'. The rise of 1.2 from 5.32% to 6.37% was not traced
+  separately.
+- The 47 routed-repair buffers of 1.2 that the final extraction did not
+  need: not traced again on 1.3 (`make hold-stages` was not run for it).
+- The FF model's input hold at `scan_in[12]`: +4.2 ps at `scan_in[4]` in the FF models of both grades (release 1.2: +2.0 ps at `scan_in[12]`); the reorder still keeps each chain's first flop.
+
+Left open in 1.3, besides what stays open from 1.2, 1.1 and 1.0 below:
+
+- The fast grade signs off with +1.3 ps of setup at SS, held by the ports'
+  absolute budgets (`vec_out_ready`, `cur_rd_valid`, `plane_wr_ready` into
+  clock-gate enables), and the margin rests on one layout's estimate error.
+- The workload for the fast grade's power runs the locked bench at 750 ps on
+  `core_clk` (its `+period_ns`); the video and fabric clocks stay at the
+  bench's 3,749 and 2,500 ps, slower than the fast grade's 3,000 ps video
+  clock, which sign-off allows.
+- The bank clock leads spread from about 23 to 41 ps against the 40 ps aimed at.
+
+Releases 1.0, 1.1 and 1.2 stay buildable from their commits. `make base`
+extracts ecbb974 into `build/base` and builds the 1.0 layout there, and
+`make eco` applies the 1.1 ECO to it from a base-grade synthesis of the
+current RTL: that is the 1.1 layout, which sign-off's frozen check, the
+macro check and the LEF check compare against. For the whole sign-off of an
+older release, check out its commit (ecbb974, a65b789 or 01824bf) in a clean
+clone and run `make signoff` there.
 
 ## Release 1.2
 
@@ -210,29 +298,33 @@ It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,m
 synthesis and the flow through global placement, the scan shift simulation,
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
 placed DEF, and the own checks of floorplan, instance count, cell list and
-SLVT share with their failing demos, the hold report's failing demo, the 1.1
+SLVT share with their failing demos, the hold report's failing demo, the
+failing demo of the constraints' speed grade (`make sdc-grade-demo`), the 1.1
 layout (the 1.0 layout rebuilt from its commit with the 1.1 ECO), the new
 layout to GDS with the scan shift of its reordered chains, the macro check
 against 1.1 with its failing demo, and sign-off's `frozen` check against 1.1.
+The early check and the layout use the fast grade's constraints.
 
 Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth` | synthesis with the approved cell list |
+| `make synth` | synthesis with the approved cell list, at the fast grade (`build/synth`); the base-grade synthesis for the 1.1 ECO is `build/synth_1_1` |
 | `make place`, `make final` | the layout of the current RTL through placement, or to GDS: the signed-off layout |
 | `make base` | the release 1.0 layout, rebuilt from its commit in `build/base` |
 | `make eco` | the 1.1 ECO on the release 1.0 layout, to GDS: the release 1.1 layout |
 | `make pin-plan` | write `flow/pins.tcl` again from the 1.1 layout |
 | `make check-macros`, `make lef-check` | macro placement and hand-off LEF against release 1.1, each with a failing demo |
-| `make handoff` | routed database, GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC of both modes, cell-list and Vt reports in `build/handoff` |
-| `make view-check` | read each timing view back as one cell and compare its ports with flat timing |
+| `make handoff` | routed database, GDS, LEF, netlist, SPEF, cell-list and Vt reports in `build/handoff`; Liberty (slow and fast) and functional SDC of each grade in `fast/` and `base/`; shift Liberty and SDC |
+| `make view-check` | read each timing view of both grades back as one cell and compare its ports with flat timing |
+| `make setup-classes` | the worst setup endpoints of each layout stage classed by where they start and end (`runs/24_fast_grade.rst`) |
+| `make sdc-grade-demo` | the functional constraints stop without a known `SPEED_GRADE` |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make scan-shift SCAN_NETLIST=...` | shift every chain of a stitched netlist |
 | `make check-floorplan`, `check-count`, `check-cells`, `check-vt` | own checks |
 | `make hold-report` | hold buffers of the final layout by endpoint, start and mode, with the buffers each class still needs (`runs/12_hold_buffers.rst`) |
 | `make hold-stages` | hold buffers by the repair that added them, and the estimates against sign-off's extraction with `SIGNOFF_FF_SPEF` (`runs/20_hold_recovery.rst`) |
-| `signoff run signoff/midleton_me.toml` | the whole sign-off |
+| `signoff run signoff/midleton_me_fast.toml`, `signoff run signoff/midleton_me.toml` | the whole sign-off of the fast grade and of the base grade |
 
 ## Layout of the repository
 
@@ -242,9 +334,9 @@ Other targets:
 | `rtl/` | SystemVerilog, one module a file, top `midleton_me` |
 | `model/` | bit-exact reference model and its tests |
 | `tb/`, `tests/cases/` | testbench and its generated cases |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` mode (both speed grades, by `SPEED_GRADE`) and the `shift` mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and routing hooks |
 | `scripts/` | cell list, own checks and the scan shift bench |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of both grades, their shared part, and the locked limits |
 | `tools/` | tool commands, synthesis script, versions |
 | `runs/` | run table and records |
