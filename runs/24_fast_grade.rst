@@ -241,7 +241,10 @@ What stays open
   gates' copies arrive up to 19 ps before the mean and the moved gates' up to
   30 ps after it. Port skew is 31.1 ps against 37.5. The clock-skew figure
   has no limit; its cost to setup is in the classes above. Not traced further.
-- The tap search's leads spread from 22.8 to 40.7 ps against the 40 ps aimed
-  at; banks below 35 ps take hold buffers at their inputs.
+- The tap search's leads on run 88 spread from 30.5 to 53.5 ps (slow
+  corner) against the 40 ps aimed at (run 86: 22.8 to 40.7 ps); banks with
+  less lead take hold buffers at their inputs, and those with more give up
+  setup at their inputs, which kept +79.5 ps on the routed layout in the
+  flow's view.
 - The split gates add 38 cells and load each port's enable net with up to
   eight gates.

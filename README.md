@@ -128,7 +128,9 @@ Left open in 1.3, besides what stays open from 1.2, 1.1 and 1.0 below:
   `core_clk` (its `+period_ns`); the video and fabric clocks stay at the
   bench's 3,749 and 2,500 ps, slower than the fast grade's 3,000 ps video
   clock, which sign-off allows.
-- The bank clock leads spread from about 23 to 41 ps against the 40 ps aimed at.
+- The bank clock leads on the release layout spread from 30.5 to 53.5 ps
+  (slow corner) against the 40 ps aimed at; the tap search accepts 8 ps
+  only where a tap comes that near.
 
 Releases 1.0, 1.1 and 1.2 stay buildable from their commits. `make base`
 extracts ecbb974 into `build/base` and builds the 1.0 layout there, and
