@@ -256,9 +256,13 @@ Clocks and resets
   ``fast/``, or ``constraints/midleton_me_func.sdc`` with ``SPEED_GRADE`` set.
 - Every register but the held settings set of the fabric side, which
   nothing reads before it is loaded, has a synchronous reset from a two-flop
-  synchronizer, so every clock must run while its reset is low. A reset that reaches a domain
-  holds it for at least 30 ns in the base grade and 24 ns in the fast grade. A pulse on a reset port shorter than one clock
-  period may be missed and then resets nothing.
+  synchronizer, so every clock must run while its reset is low. A pulse on a
+  reset port shorter than one clock period may be missed and then resets
+  nothing. Past power-up, a reset that reaches a domain holds it for at least
+  30 ns in the base grade and 24 ns in the fast grade. The stretch is certain
+  only once a domain has been in reset for its count, so a power-up reset
+  must hold each port low for at least 32 ``core_clk``, 8 ``vid_clk`` and
+  12 ``fabric_clk`` cycles (*Midleton-ME interface*, Clocks and resets).
 - The raw resets are asynchronous. The block's constraints give each one core
   period (937 ps in the base grade, 750 ps in the fast grade) from its port
   to the first synchronizer stage and no hold check, and the block uses
@@ -321,9 +325,14 @@ Streams
   stream port is registered inside the block, and ``ready`` never depends on
   ``valid`` in the same cycle.
 - A pass needs the three inputs of the interface description (*Midleton-ME
-  interface*, Passes) in order. The controller sends the plane words of the
-  current and reference frames with ``sof`` and the same ``bwd`` bit on both,
-  and the forward field on ``vec_in``. It numbers the passes modulo 16 on all
+  interface*, Passes) in order, fed together. The block takes each input only
+  as far ahead of the others as its stores allow (at the start of a pass two
+  block rows of the current frame, 32 lines of the reference frame and six
+  rows of the field, each with two more words in its input buffer), so a
+  controller that sends the whole current frame before it starts the
+  reference frame stalls the pass for good. The controller sends the plane words of the current and reference
+  frames with ``sof`` and the same ``bwd`` bit on both, and the forward field
+  on ``vec_in``. It numbers the passes modulo 16 on all
   three inputs, so that the block can bring them back to one pass after a
   core reset. For the first forward pass after start-up a field of zero
   records serves.

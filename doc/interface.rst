@@ -13,33 +13,47 @@ Clocks and resets
    :header-rows: 1
 
    * - Port
-     - Frequency
+     - Base grade
+     - Fast grade
      - Domain
    * - ``core_clk``
-     - 1.067 GHz (0.937 ns)
+     - 1.067 GHz (937 ps)
+     - 1.333 GHz (750 ps)
      - engine, stream ports, FIFO read side, core copy of the settings
    * - ``vid_clk``
-     - 266.7 MHz (3.749 ns)
+     - 266.7 MHz (3,749 ps)
+     - 333.3 MHz (3,000 ps)
      - plane generator, FIFO write side
    * - ``fabric_clk``
-     - 400 MHz (2.5 ns)
+     - 400 MHz (2,500 ps)
+     - 400 MHz (2,500 ps)
      - AHB-Lite slave, register file
 
 The three clocks are asynchronous to each other. Each reset port
 (``core_rst_n``, ``vid_rst_n``, ``fabric_rst_n``) is an asynchronous,
 active-low input that is synchronized to its own clock by two flip-flops.
-The logic of a domain is in reset from the second rising edge of its clock
-after the reset port falls until the second rising edge after it rises, and
-for at least 32 ``core_clk``, 8 ``vid_clk`` or 12 ``fabric_clk`` cycles
-(30 ns) however short the pulse on the port was. The other domains see every
-reset that reaches the logic, because none of them needs more than three of its
-own cycles to sample a level through its synchronizer. A pulse on the port
-that is shorter than one clock period may be missed altogether, and then no
-logic is reset. The clocks must run during reset.
-
 In what follows, "edge n after the fall" counts rising edges of the domain's
-own clock from the first one that samples the reset port low (edge 1). The
-logic is in reset from edge 2.
+own clock from the first one that samples the reset port low (edge 1).
+
+The logic of a domain is in reset from edge 2. Past power-up (see below), it
+leaves reset at the later of the second rising edge after the port rises and
+edge 34 of ``core_clk``, edge 10 of ``vid_clk`` or edge 14 of ``fabric_clk``,
+so a short pulse on the port holds the logic in reset for exactly
+32 ``core_clk``, 8 ``vid_clk`` or 12 ``fabric_clk`` cycles. That is 30 ns in
+the base grade, and in the fast grade 24 ns in the core and video domains and
+30 ns in the fabric domain. The other domains see every reset that reaches the
+logic, because none of them needs more than three of its own cycles to sample
+a level through its synchronizer. A pulse on the port that is shorter than one
+clock period may be missed altogether, and then no logic is reset. The clocks
+must run during reset.
+
+The stretch is counted by a register without a reset, which is known only
+once the domain has been in reset for the count. From power-up the stretch is
+therefore certain only once the port has been held low for 32 ``core_clk``,
+8 ``vid_clk`` and 12 ``fabric_clk`` cycles, and a shorter pulse can release
+the logic as early as the second edge after the port rises. A power-up reset
+must hold each port low for at least that long. Every reset that comes after
+the logic has once left reset is stretched.
 
 Stream convention
 -----------------
@@ -55,9 +69,10 @@ No input stream accepts a transfer while the logic behind it is in reset: the
 low until at least the second edge after it rises. A word transferred at edge 2
 or before is taken and then lost with the rest of the core state. The two
 output streams withdraw a waiting word in a core reset: ``vec_out_valid`` and
-``plane_wr_valid`` are low from edge 2, together with the readies. A word that
-waits on ``plane_wr`` is dropped, however ``plane_wr_ready`` is driven after
-edge 1. It is a whole word of the frame that the reset cuts.
+``plane_wr_valid`` are low from edge 2, together with the readies, and still
+high in the cycle that ends at edge 2. A word that is still waiting after
+edge 2 is dropped. A word transferred at edge 2 or before is delivered. On
+``plane_wr`` no later word of the frame that the reset cuts follows.
 
 Ports
 -----
@@ -427,7 +442,11 @@ only on a ``sof`` word.
 While no pass is running and the core holds settings with ``ENABLE`` set,
 each input stream accepts and drops words until its next word carries ``sof``,
 and then holds that word (``ready`` low) until all three inputs hold a ``sof``
-word. The core then compares the three pass numbers:
+word. The core then compares the three pass numbers, in the ``core_clk``
+cycle after the last of the three ``sof`` words is transferred, or after a set
+with ``ENABLE`` reaches the core copy if that comes later. A pass that starts
+begins at the edge that ends that cycle and takes the core copy of the
+settings there. The outcome of the comparison is as follows:
 
 - If they are equal and ``cur_rd_bwd`` equals ``ref_rd_bwd``, the pass starts
   and its direction is that bit.
@@ -473,6 +492,17 @@ takes the place of row ``F - 6``, so its records are taken only once block row
 engine therefore takes exactly ``6W + 2`` records on ``vec_in``: six rows into
 the store and two in the input buffer (all ``W * H`` when ``H`` is below 6).
 
+The stores bound how far any input runs ahead of the others in the same way:
+the current store holds two block rows, and the reference store takes lines
+up to ``8by + 31``. The source must therefore feed the three inputs together.
+If one input stops after its ``sof`` word and one more word while the other
+two are offered freely, the engine takes ``16P + 2`` words on ``cur_rd``,
+``32P + 2`` words on ``ref_rd`` and ``6W + 2`` records on ``vec_in``, each
+counting the two words of its input buffer and limited to the pass's count in
+a smaller frame, and then waits for the stopped input. A source that sends the
+whole current frame before it starts the reference frame, for example, stalls
+the pass for good.
+
 Plane generator
 ---------------
 
@@ -510,7 +540,7 @@ in reset (see Resets of one domain). A transfer starts in a cycle with
 transfers are served alike and IDLE and BUSY are ignored. Every access is a
 32-bit word access: ``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored, and
 ``ahb_haddr[11:2]`` is decoded in full, so no register appears at a second
-word address. Offsets 0x028 to 0xFFC are unused.
+word address. Offsets 0x028 to 0xFFC are unused and read 0.
 
 A write takes effect at the rising edge that ends its data phase, with
 ``ahb_hwdata`` as it is just before that edge. A read returns the register as
@@ -769,7 +799,8 @@ synchronizer always samples. No set starts from edge 3 until the reset ends.
 The first set after the reset carries the reset values and starts at the
 first edge after the logic leaves reset, and writes accepted after that
 follow it. The outcome at each point of a set's window is given below, for a
-set that starts at edge ``s``, with the handshake idle before it, and for any
+set that starts at edge ``s`` (a write's set starts at the edge after the one
+that ends its data phase), with the handshake idle before it, and for any
 length of reset that the port allows (30 ns or more in the logic).
 
 .. list-table::
@@ -862,8 +893,12 @@ An AHB transfer gets a two-cycle ERROR response (``hreadyout`` low with
 address phase or in its data phase. That covers a transfer addressed in the
 first cycles after ``fabric_rst_n`` rises, up to the second edge of
 ``fabric_clk``, and one addressed in the last cycle before the reset reaches
-the logic. Such a transfer has no effect, and a read returns no data.
-Otherwise ``hreadyout`` is high during reset.
+the logic. Such a transfer has no effect, and ``ahb_hrdata`` is 0 in both
+cycles of the response. A transfer whose data phase ends at edge 2 after the
+fall lies before the reset and gets OKAY. A read there returns its data. A
+write there is stored, no set starts for it, and the reset values replace it
+at edge 3, as they replace every earlier write. Otherwise ``hreadyout`` is
+high during reset.
 
 Requests that meet
 ------------------
@@ -925,9 +960,9 @@ below. Where the order is free, the table says so.
    * - A core reset and a luma line, the FIFO and ``plane_wr``
      - The partly filled word is dropped when the video side sees the reset,
        and pixels up to the next ``luma_sof`` after the hold are dropped. The
-       FIFO is emptied. A word waiting on ``plane_wr`` is withdrawn at edge 2
-       and dropped. No overflow is reported during
-       the hold.
+       FIFO is emptied. A word that is still waiting on ``plane_wr`` after
+       edge 2 is dropped, and one transferred at edge 2 or before is
+       delivered. No overflow is reported during the hold.
    * - A video reset and a word on ``plane_wr``
      - The word waiting on ``plane_wr`` stays valid until it is taken, because
        that register is in the core domain. The core side offers no further

@@ -215,7 +215,8 @@ position. The budget for that loop is:
    * - total
      - 13 (to 14 with a bank conflict)
 
-A block therefore takes 96 cycles plus at most a few idle ones, against 128.
+At full rate (no input starved, ``vec_out`` not held) a block takes 96
+cycles, against 128.
 ``STATUS.LOOP_MAX`` records the longest loop measured, and an assertion in the
 RTL holds it to 16 on every block that follows its left neighbour without a
 stall.
@@ -340,9 +341,17 @@ synchronizer, because the ASAP7 scan flip-flops have no asynchronous reset.
 The fabric side's held settings set is the exception (see below): it keeps its
 value in a fabric reset and is unknown after power-up or scan until the first
 set after the reset loads it, which nothing reads before the request rises.
-Each synchronizer stretches the reset to 32 core, 8 video or 12 fabric
-cycles: at least 30 ns in the base grade, and at least 24 ns in the fast
-grade, whose core and video cycles are shorter. The slowest receiver of a
+Each synchronizer holds its domain in reset from the second edge that samples
+the port low to the later of the second edge after the port rises and the
+34th (core), 10th (video) or 14th (fabric) edge, counted from the first that
+samples the port low. A short pulse therefore gives exactly 32 core, 8 video
+or 12 fabric cycles in reset: 30 ns in the base grade, and at least 24 ns in
+the fast grade, whose core and video cycles are shorter. The cycles are
+counted in a thermometer register without a reset, which becomes known by
+shifting ones in while the domain is in reset. From power-up the stretch is
+therefore certain only once the port has been held low for the whole count,
+and a power-up reset must be at least that long on each port (*Midleton-ME
+interface*, Clocks and resets). The slowest receiver of a
 reset notice is the video side, at 3.749 ns in the base grade and 3.0 ns in
 the fast grade, which samples a level through two flops within three of its
 cycles (11.2 ns and 9.0 ns), so a reset of the core seen by the video side
