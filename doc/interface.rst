@@ -35,13 +35,21 @@ active-low input that is synchronized to its own clock by two flip-flops.
 In what follows, "edge n after the fall" counts rising edges of the domain's
 own clock from the first one that samples the reset port low (edge 1).
 
-The logic of a domain is in reset from edge 2. Past power-up (see below), it
+The logic of a domain is in reset from edge 2. Past power-up (see below), the
+stretch is counted from the pulse that put the logic into reset: the logic
 leaves reset at the later of the second rising edge after the port rises and
-edge 34 of ``core_clk``, edge 10 of ``vid_clk`` or edge 14 of ``fabric_clk``,
-so a short pulse on the port holds the logic in reset for exactly
-32 ``core_clk``, 8 ``vid_clk`` or 12 ``fabric_clk`` cycles. That is 30 ns in
-the base grade, and in the fast grade 24 ns in the core and video domains and
-30 ns in the fabric domain. The other domains see every reset that reaches the
+edge 34 of ``core_clk``, edge 10 of ``vid_clk`` or edge 14 of ``fabric_clk``
+after that pulse's fall, so a single short pulse on the port holds the logic
+in reset for exactly 32 ``core_clk``, 8 ``vid_clk`` or 12 ``fabric_clk``
+cycles. That is 30 ns in the base grade, and in the fast grade 24 ns in the
+core and video domains and 30 ns in the fabric domain. A further pulse whose
+edge 1 comes while the logic is still in reset, before the edge at which it
+would leave, does not restart the count. The logic then leaves reset at the
+later of the second edge after that pulse's rise and the end of the running
+count, which can be up to 31 ``core_clk``, 7 ``vid_clk`` or 11 ``fabric_clk``
+cycles sooner than a count from that pulse would give. A pulse whose edge 1
+comes at or after the edge at which the logic would leave reset begins a new
+reset with a new count. The other domains see every reset that reaches the
 logic, because none of them needs more than three of its own cycles to sample
 a level through its synchronizer. A pulse on the port that is shorter than one
 clock period may be missed altogether, and then no logic is reset. The clocks
@@ -52,7 +60,7 @@ once the domain has been in reset for the count. From power-up the stretch is
 therefore certain only once the port has been held low for 32 ``core_clk``,
 8 ``vid_clk`` and 12 ``fabric_clk`` cycles, and a shorter pulse can release
 the logic as early as the second edge after the port rises. A power-up reset
-must hold each port low for at least that long. Every reset that comes after
+must hold each port low for at least that long. Every reset that begins after
 the logic has once left reset is stretched.
 
 Stream convention
@@ -890,10 +898,11 @@ in reset are lost.
 
 An AHB transfer gets a two-cycle ERROR response (``hreadyout`` low with
 ``hresp`` high, then both high) when the fabric logic is in reset in its
-address phase or in its data phase. That covers a transfer addressed in the
-first cycles after ``fabric_rst_n`` rises, up to the second edge of
-``fabric_clk``, and one addressed in the last cycle before the reset reaches
-the logic. Such a transfer has no effect, and ``ahb_hrdata`` is 0 in both
+address phase or in its data phase. That covers a transfer addressed in any
+cycle that ends at or before the edge at which the logic leaves reset (see
+Clocks and resets), which can come later than the second edge after
+``fabric_rst_n`` rises, and one addressed in the last cycle before the reset
+reaches the logic. Such a transfer has no effect, and ``ahb_hrdata`` is 0 in both
 cycles of the response. A transfer whose data phase ends at edge 2 after the
 fall lies before the reset and gets OKAY. A read there returns its data. A
 write there is stored, no set starts for it, and the reset values replace it

@@ -344,14 +344,19 @@ set after the reset loads it, which nothing reads before the request rises.
 Each synchronizer holds its domain in reset from the second edge that samples
 the port low to the later of the second edge after the port rises and the
 34th (core), 10th (video) or 14th (fabric) edge, counted from the first that
-samples the port low. A short pulse therefore gives exactly 32 core, 8 video
-or 12 fabric cycles in reset: 30 ns in the base grade, and at least 24 ns in
+samples the port low in the pulse that put the domain into reset. A single
+short pulse therefore gives exactly 32 core, 8 video or 12 fabric cycles in
+reset: 30 ns in the base grade, and at least 24 ns in
 the fast grade, whose core and video cycles are shorter. The cycles are
 counted in a thermometer register without a reset, which becomes known by
 shifting ones in while the domain is in reset. From power-up the stretch is
 therefore certain only once the port has been held low for the whole count,
 and a power-up reset must be at least that long on each port (*Midleton-ME
-interface*, Clocks and resets). The slowest receiver of a
+interface*, Clocks and resets). The register is cleared only while the domain
+is out of reset, so a further pulse whose first low sample comes before the
+edge at which the domain would leave reset does not restart the count: the domain then leaves
+reset at the later of the second edge after that pulse's rise and the end of
+the running count. The slowest receiver of a
 reset notice is the video side, at 3.749 ns in the base grade and 3.0 ns in
 the fast grade, which samples a level through two flops within three of its
 cycles (11.2 ns and 9.0 ns), so a reset of the core seen by the video side
